@@ -119,17 +119,17 @@ loads
    r[n] = sat_12((d + 2^11 - (d < 0 ? 1 : 0)) >>> 12)
 
 which rounds to nearest with ties away from zero. `res_valid` is high in cycle
-n + 1 exactly when the registered `adc_valid` was high in cycle n. While it is
-low, `res_data` holds its last value. The residual is also the error that
-adaptation uses.
+n + 1 exactly when the registered `adc_valid` and the registered `ctl_clk_en`
+were both high in cycle n. While it is low, `res_data` holds its last value.
+The residual is also the error that adaptation uses.
 
 Adaptation
 ~~~~~~~~~~
 
 The update for sample n is made at the end of cycle n + 2. It is made when
 ``res_valid`` was high in cycle n + 1 and the registered `ctl_freeze` was low
-in cycle n + 1. The step shifts are chosen by the registered `ctl_train` in
-cycle n + 1 (STEP register, training or tracking fields):
+in cycle n + 1. The step shifts are the STEP fields held in cycle n + 1,
+training or tracking as the registered `ctl_train` selects in cycle n + 1:
 
 .. code-block:: text
 
@@ -162,8 +162,17 @@ the following cycles are computed from zero state, as after reset.
 A reset sets every register of the tile to 0 except STEP, which takes its
 reset value, and the registered `rst_n` itself.
 
-While the registered `ctl_clk_en` is low, the datapath holds its state and no
-update is made. The registered ADC and transmit inputs still load.
+While the registered `ctl_clk_en` is low, the datapath holds its state, no
+update is made and no residual is given. The registered ADC and transmit
+inputs still load. The cycle relations above count only cycles in which the
+datapath clock runs. In normal operation the sequencer stops the streams and
+freezes adaptation before it closes the gate, so this matters only at the
+edges of idle.
+
+A reset at the tile port needs at least 3 cycles. The tile registers `rst_n`,
+and every other register is reset at the next clock edge. Inputs in the first
+cycle after `rst_n` rises at the tile port are not taken, and outputs are 0
+during reset. `sts_data` holds the last read value between reads.
 
 Tile ports
 ----------
@@ -232,8 +241,9 @@ every mode, idle included.
 Tile registers
 --------------
 
-Addresses are ``cfg_addr``. Read data is sign-extended to 18 bits where the
-register is narrower. Unused addresses read 0 and ignore writes.
+Addresses are ``cfg_addr``. Writes take ``cfg_wdata[15:0]``. Read data is
+sign-extended to 18 bits where the register is narrower. Unused addresses,
+COEF addresses from TAPS to 0x1F among them, read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -258,7 +268,8 @@ register is narrower. Unused addresses read 0 and ignore writes.
      - R/W
      - 0x8463
      - [3:0] mu_fir training, [7:4] mu_fir tracking, [11:8] mu_tail
-       training, [15:12] mu_tail tracking; bits 17:16 read 0
+       training, [15:12] mu_tail tracking; bits 17:16 read 0, so it reads
+       0x08463 after reset
    * - 0x24 + p
      - POW0[p]
      - R
@@ -530,7 +541,9 @@ DRAIN is applied after it ends, and the latest request wins.
      - 1 for 8 cycles, then 0
      - IDLE after 2,200 cycles
 
-The sequencer's outputs are registers that change with its state. The
+WAKE lasts exactly 64 cycles and DRAIN exactly 2,200. In ACTIVE, `ctl_train`
+follows the request. The sequencer's outputs are registers that change with
+its state, and reset puts them at the IDLE row. The
 `ctl_` signals reach each tile through one more register at the top, so they
 are registered in the tile two cycles after the state changes. The input and
 output enables act on the port registers in the cycle after the state
@@ -540,7 +553,8 @@ On the way to idle, DRAIN stops the inputs, lets the samples in flight reach
 the output, stops the residual stream and keeps the datapath clock running
 with invalid transmit entries for 2,200 cycles. That is how long a tail of
 512 counts takes to fall below 1/8 count at the slowest pole, so the tail
-sections have decayed with the line before the gate closes. WAKE opens the
+sections have decayed with the line, down to their rounding dead band,
+before the gate closes and the clear on wake sets them to 0. WAKE opens the
 gate, which clears the tail state in each tile, and holds adaptation frozen
 while the history refills.
 
