@@ -492,7 +492,7 @@ It then loads all four into the tile's section with one `pole_load`. A write
 in the same cycle as the engine's read of that entry marks it changed again,
 so the engine reads it once more, and the last written value is always the
 one that ends in the tile. The powers reach the tile within 400 cycles of the
-write, whatever the other entries do. Reset clears the table, the marks and
+cycle in which the table is written, whatever the other entries do. Reset clears the table, the marks and
 the tiles' powers, so no load follows a reset.
 
 Mode sequencer
@@ -563,6 +563,9 @@ Resets
 
 Both resets are synchronous and active low. The top registers `rst_n` once
 and sends each tile its own registered copy, which the tile registers again.
+The `ring_clk` registers take `ring_rst_n` directly, so the ring stops in the
+first ring cycle of its reset and takes frames in the first ring cycle after
+it.
 
 .. list-table::
    :header-rows: 1
@@ -591,7 +594,8 @@ Effects seen at the ports:
 - While `rst_n` is low, and until the ring side sees the `clk` domain out of
   reset, every read or write addressed to a node is returned busy, and a
   read in flight is aborted. A read whose acknowledge reached the ring side
-  first completes with the data read before the reset. A write that reached
+  first, or in the same ring cycle as the reset flag, completes with the
+  data read before the reset. Polls are answered as usual. A write that reached
   the `clk` side is lost with the rest of the `clk` state.
 - While `ring_rst_n` is low, `ring_out_valid` is 0 and frames are dropped.
   An access that reached the `clk` side still completes there (a write is
