@@ -45,13 +45,24 @@
   "bench": {
     "top": "attic_ec_tb",
     "files": [
+      "tb/ec_bench_pkg.sv",
       "tb/attic_ec_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=partial",
+      "+test=idle",
+      "+test=echo",
+      "+test=modes",
+      "+test=ring",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=saturate",
+      "+test=gaps +seed=3",
+      "+test=wake"
     ]
   },
   "spec": "doc/specification.rst",

@@ -25,15 +25,24 @@
   "bench": {
     "top": "ec_tile_tb",
     "files": [
+      "tb/ec_bench_pkg.sv",
       "tb/ec_tile_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 20,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=vectors +vectors=tests/cases/tile_t20_basic.hex",
+      "+test=vectors +vectors=tests/cases/tile_t20_echo.hex",
+      "+test=vectors +vectors=tests/cases/tile_t20_reset.hex",
+      "+test=vectors +vectors=tests/cases/tile_t20_saturate.hex",
+      "+test=vectors +vectors=tests/cases/tile_t20_wake.hex"
     ]
   },
   "spec": "doc/specification.rst",
