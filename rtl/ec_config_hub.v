@@ -155,12 +155,19 @@ module ec_config_hub (
     .gated_clk (mode_clk)
   );
 
-  always @(posedge mode_clk) begin
-    if (!rst_n)
-      mode_request_q <= 8'd0;
-    else
-      mode_request_q[command_addr[1:0]*2 +: 2] <= command_wdata[1:0];
-  end
+  // one field per port, written by constant index: a variable part-select
+  // on the left reads back wrongly once Yosys has written it out again
+  genvar port;
+  generate
+    for (port = 0; port < 4; port = port + 1) begin : mode_field
+      always @(posedge mode_clk) begin
+        if (!rst_n)
+          mode_request_q[port*2 +: 2] <= 2'd0;
+        else if (command_addr[1:0] == port)
+          mode_request_q[port*2 +: 2] <= command_wdata[1:0];
+      end
+    end
+  endgenerate
 
   assign mode_request = mode_request_q;
 
@@ -168,7 +175,7 @@ module ec_config_hub (
   always @(*) begin
     global_rdata = 18'd0;
     if (command_addr[7:2] == 6'b001000)
-      global_rdata = {14'd0, mode_state[command_addr[1:0]*2 +: 2], mode_request_q[command_addr[1:0]*2 +: 2]};
+      global_rdata = {14'd0, mode_state[{command_addr[1:0], 1'b0} +: 2], mode_request_q[{command_addr[1:0], 1'b0} +: 2]};
   end
 
   // tile access bus, registered per row

@@ -9,9 +9,9 @@ module attic_ec_tb;
   localparam int RB = 1024;
   localparam int MAX_HYPS = 600;
 
-  // bounds that the interface leaves open; an access is taken to reach its register within
-  // 16 ring cycles of its acceptance, the handshake to end and a reply to be ready in as many,
-  // and the ring side to see a change of the clk reset within 48 clk cycles
+  // The interface leaves these bounds open. An access is taken to reach its register within
+  // 16 ring cycles of its acceptance, and its handshake to end and its reply to be ready as
+  // soon. The ring side is taken to see a change of the clk reset within 48 clk cycles.
   localparam int WRITE_WINDOW = 128;
   localparam int POLE_WINDOW = WRITE_WINDOW + 400;
   localparam int RING_BOUND = 16;
@@ -27,7 +27,7 @@ module attic_ec_tb;
   localparam int OP_WRITE = 2;
   localparam int OP_POLL = 3;
 
-  // clocks: ring edges keep a fixed phase of 61 to 559 ps to the clk edges, set by the seed
+  // ring edges keep a fixed phase of 61 to 559 ps to the clk edges, set by the seed
 
   bit clk = 0;
   bit ring_clk = 0;
@@ -287,7 +287,7 @@ module attic_ec_tb;
     endcase
   endfunction
 
-  // each open event either applies in this cycle or waits, in two hypotheses
+  // each open event applies in this cycle or waits, and one that may never have happened may be gone
   function automatic void fork_events(tile_set ts, longint t);
     for (int which = 0; which < 4; which++) begin
       tile_hyp out[$];
@@ -416,12 +416,6 @@ module attic_ec_tb;
       ts.h = keep;
     end
     merge(ts);
-    if (ts.h.size() > 40 && $test$plusargs("debug_hyps")) begin
-      for (int i = 0; i < 6; i++)
-        $display("DEBUG p%0d h%0d fp %h dig %h q %0d %0d %0d %0d pw %0d %0d en %0d rv %0d", p, i, ts.h[i].fingerprint(), ts.h[i].digest(),
-                 ts.h[i].bq.size(), ts.h[i].p0q.size(), ts.h[i].p1q.size(), ts.h[i].tq.size(), ts.h[i].pw[0][0], ts.h[i].pw[1][0], ts.h[i].en_q, ts.h[i].rv);
-      $finish;
-    end
     if (ts.h.size() > MAX_HYPS) begin
       fail($sformatf("pair %0d: %0d timing hypotheses open at cycle %0d", p, ts.h.size(), t));
       ts.h = '{ts.h[0]};
@@ -632,6 +626,10 @@ module attic_ec_tb;
     if (!rq && h_rst[(t - 2) % CB]) reset_start();
     for (int q = 0; q < 4; q++) port_step(q, t, rq);
     check_deferred(t);
+    if (errors >= max_errors) begin
+      $display("BENCH FAIL stopped after %0d errors", errors);
+      $finish;
+    end
   endfunction
 
   // events from the ring into the clk-domain model
@@ -884,7 +882,6 @@ module attic_ec_tb;
       end else
         fail($sformatf("node %0d changed frame %08h into %08h", k, f, seen));
     end else begin
-      if (fr == 0 && r_ov[(r + 6) % RB] == 0) ;
       if (r_ov[(r + 6) % RB] && fr == 1) fail($sformatf("frame %08h sent into a ring reset came out", f));
       // it may have started if it was still on the ring when it reached its node
       begin
@@ -1522,6 +1519,11 @@ module attic_ec_tb;
     end
     wait_clk(POLE_WINDOW);
 
+    // repeated writes to one entry meet the engine's read of it; the last value ends in the tile
+    for (int i = 0; i < 8; i++) set_pole(13, 1, rng.range(60000, 131071));
+    wait_clk(POLE_WINDOW);
+    for (int p = 0; p < 4; p++) read_tile(13, ADDR_POW1 + p, v);
+
     // back-to-back frames to one node; those returned busy are sent again
     host_idle();
     wait_ring(RING_BOUND + 4);
@@ -1632,8 +1634,8 @@ module attic_ec_tb;
     if (idle_port >= 0) set_pole(4 * idle_port + rng.below(4), rng.below(2), rng.range(-131072, 131071));
     wait_clk(rng.range(150, 400));
 
-    // a write whose transfer the reset meets at a chosen offset
-    offset = 2 * trial + (seed % 2);
+    // an access whose transfer the reset meets at a chosen offset
+    offset = trial + 24 * (seed % 2);
     kind_of = trial % 6 == 5 ? 2 : (trial % 4 == 3 ? 1 : 0);
     // the target holds a value of its own before the transfer, so that a lost or a late write shows
     k = trial % 5;

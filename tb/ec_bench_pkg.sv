@@ -111,7 +111,7 @@ package ec_bench_pkg;
     return in;
   endfunction
 
-  // one tile, cycle by cycle; fields hold the registers of the current cycle
+  // one tile, cycle by cycle, whose fields hold the registers of the current cycle
 
   class tile_model;
     int taps;
@@ -132,7 +132,7 @@ package ec_bench_pkg;
     bit pl_s;
     int pl_p[4];
 
-    // history entry j holds the code of j cycles ago; entry 0 is the input register
+    // history entry j holds the code of j cycles ago, and entry 0 is the input register
     bit hv[HIST];
     bit [3:0] hc[HIST];
 
@@ -240,7 +240,7 @@ package ec_bench_pkg;
       return sat(fp[0] + tp[0][0] + tp[1][0], 24);
     endfunction
 
-    // the clock edge that ends the current cycle; in holds the port inputs of the current cycle
+    // the clock edge that ends the current cycle, with the port inputs of that cycle
     function void clock(tile_in_t in);
       bit wake;
       bit n_rv;

@@ -311,7 +311,7 @@ module ec_tile_tb;
     cycle(pole_input(in, 0, rng.range(100000, 130000)));
     cycle(pole_input(in, 1, rng.range(-131072, 131071)));
     for (longint c = 0; c < cycles; c++) begin
-      // phase sequencing; the freeze leads the gate by at least four cycles
+      // phase sequencing, with the freeze leading the gate by at least four cycles
       if (left == 0) begin
         phase_e next;
         int pick;
@@ -374,7 +374,7 @@ module ec_tile_tb;
 
       if (rng.below(3000) == 0) begin
         int length;
-        length = rng.range(2, 40);
+        length = rng.range(1, 40);
         for (int r = 0; r < length; r++) begin
           tile_in_t junk;
           junk = traffic(in, 50, 50, 1);
