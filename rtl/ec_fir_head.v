@@ -15,66 +15,62 @@ module ec_fir_head #(
   output wire [TAPS*16-1:0]    coefficients
 );
 
-  // a product fits 20 bits and up to 32 of them fit 25
-  localparam SUM_BITS = 25;
+  // the products of all taps are summed as one carry-save tree of partial
+  // products, five rows a tap, 25 bits wide (32 products of 20 bits fit).
+  // each row has its sign bit inverted instead of sign-extended, and the
+  // constant row of the tree restores the value.
+  localparam WIDTH        = 25;
+  localparam ROWS         = 5 * TAPS + 1;
+  localparam FIRST_LEVELS = 6;
 
-  // rows left after a number of 3:2 levels, and where each level starts
+  localparam [24:0] TAP_CONSTANT  = (25'd1 << 4) - (25'h1f << 15);
+  localparam [24:0] TAP_COUNT     = TAPS[24:0];
+  localparam [24:0] SIGN_CONSTANT = TAP_COUNT * TAP_CONSTANT;
+
   function integer rows_after;
+    input integer start;
     input integer depth;
     integer level;
     begin
-      rows_after = TAPS;
+      rows_after = start;
       for (level = 0; level < depth; level = level + 1)
         if (rows_after > 2)
           rows_after = rows_after - rows_after / 3;
     end
   endfunction
 
-  function integer rows_before;
-    input integer depth;
-    integer level;
-    begin
-      rows_before = 0;
-      for (level = 0; level < depth; level = level + 1)
-        rows_before = rows_before + rows_after(level);
-    end
-  endfunction
-
   function integer tree_depth;
-    input integer taps;
+    input integer start;
     integer level;
     begin
       tree_depth = 0;
-      for (level = 0; level < taps; level = level + 1)
-        if (rows_after(level) > 2)
+      for (level = 0; level < start; level = level + 1)
+        if (rows_after(start, level) > 2)
           tree_depth = level + 1;
     end
   endfunction
 
-  localparam DEPTH = tree_depth(TAPS);
-  localparam ROWS  = rows_before(DEPTH + 1);
+  localparam MIDDLE_ROWS   = rows_after(ROWS, FIRST_LEVELS);
+  localparam SECOND_LEVELS = tree_depth(MIDDLE_ROWS);
 
-  wire [ROWS*SUM_BITS-1:0] tree;
+  wire [WIDTH*ROWS-1:0] rows;
 
-  // taps: coefficient, product and sign-data update
+  // taps: coefficient, partial products and sign-data update
   genvar tap;
+  genvar bit_index;
   generate
     for (tap = 0; tap < TAPS; tap = tap + 1) begin : taps
       reg  [15:0] coef_q;
-      reg  [19:0] product_q;
+      wire [4:0]  level = levels[5*tap +: 5];
 
-      wire signed [15:0] coef    = coef_q;
-      wire signed [4:0]  level   = levels[5*tap +: 5];
-      wire signed [19:0] product = coef * level;
-
-      always @(posedge datapath_clk) begin
-        if (clear)
-          product_q <= 20'd0;
-        else
-          product_q <= product;
+      for (bit_index = 0; bit_index < 5; bit_index = bit_index + 1) begin : partial_rows
+        wire [15:0] gated = {16{level[bit_index]}} & coef_q;
+        if (bit_index < 4) begin : positive
+          assign rows[WIDTH*(5*tap+bit_index) +: WIDTH] = {9'd0, ~gated[15], gated[14:0]} << bit_index;
+        end else begin : negative
+          assign rows[WIDTH*(5*tap+bit_index) +: WIDTH] = {9'd0, gated[15], ~gated[14:0]} << bit_index;
+        end
       end
-
-      assign tree[SUM_BITS*tap +: SUM_BITS] = {{(SUM_BITS-20){product_q[19]}}, product_q};
 
       // the symbol that met this coefficient in the estimate now sits in entry tap + 6
       wire        sign_negative = signs[2*tap+1];
@@ -99,51 +95,102 @@ module ec_fir_head #(
     end
   endgenerate
 
-  // carry-save tree
+  assign rows[WIDTH*(ROWS-1) +: WIDTH] = SIGN_CONSTANT;
+
+  // first levels of the tree, in the cycle of the products
   genvar level;
   genvar group;
   genvar row;
   generate
-    for (level = 0; level < DEPTH; level = level + 1) begin : compress
-      localparam IN_ROWS  = rows_after(level);
+    for (level = 0; level < FIRST_LEVELS; level = level + 1) begin : first
+      localparam IN_ROWS  = rows_after(ROWS, level);
+      localparam OUT_ROWS = rows_after(ROWS, level + 1);
       localparam GROUPS   = IN_ROWS / 3;
-      localparam IN_BASE  = rows_before(level);
-      localparam OUT_BASE = rows_before(level + 1);
+
+      wire [WIDTH*IN_ROWS-1:0]  rows_in;
+      wire [WIDTH*OUT_ROWS-1:0] rows_out;
+
+      if (level == 0) begin : source
+        assign rows_in = rows;
+      end else begin : chain
+        assign rows_in = first[level-1].rows_out;
+      end
 
       for (group = 0; group < GROUPS; group = group + 1) begin : adders
-        wire [SUM_BITS-1:0] x = tree[SUM_BITS*(IN_BASE+3*group) +: SUM_BITS];
-        wire [SUM_BITS-1:0] y = tree[SUM_BITS*(IN_BASE+3*group+1) +: SUM_BITS];
-        wire [SUM_BITS-1:0] z = tree[SUM_BITS*(IN_BASE+3*group+2) +: SUM_BITS];
+        wire [WIDTH-1:0] x = rows_in[WIDTH*(3*group) +: WIDTH];
+        wire [WIDTH-1:0] y = rows_in[WIDTH*(3*group+1) +: WIDTH];
+        wire [WIDTH-1:0] z = rows_in[WIDTH*(3*group+2) +: WIDTH];
 
-        assign tree[SUM_BITS*(OUT_BASE+2*group) +: SUM_BITS] = x ^ y ^ z;
-        assign tree[SUM_BITS*(OUT_BASE+2*group+1) +: SUM_BITS] =
-          {(x[SUM_BITS-2:0] & y[SUM_BITS-2:0]) | (x[SUM_BITS-2:0] & z[SUM_BITS-2:0]) | (y[SUM_BITS-2:0] & z[SUM_BITS-2:0]), 1'b0};
+        assign rows_out[WIDTH*(2*group) +: WIDTH] = x ^ y ^ z;
+        assign rows_out[WIDTH*(2*group+1) +: WIDTH] =
+          {(x[WIDTH-2:0] & y[WIDTH-2:0]) | (x[WIDTH-2:0] & z[WIDTH-2:0]) | (y[WIDTH-2:0] & z[WIDTH-2:0]), 1'b0};
       end
 
       for (row = 3 * GROUPS; row < IN_ROWS; row = row + 1) begin : passes
-        assign tree[SUM_BITS*(OUT_BASE+row-GROUPS) +: SUM_BITS] = tree[SUM_BITS*(IN_BASE+row) +: SUM_BITS];
+        assign rows_out[WIDTH*(row-GROUPS) +: WIDTH] = rows_in[WIDTH*row +: WIDTH];
       end
     end
   endgenerate
 
-  reg [SUM_BITS-1:0] sum_q;
-  reg [SUM_BITS-1:0] carry_q;
-  reg [SUM_BITS-1:0] fir_sum_q;
+  reg [WIDTH*MIDDLE_ROWS-1:0] middle_q;
+
+  always @(posedge datapath_clk) begin
+    if (clear)
+      middle_q <= {WIDTH*MIDDLE_ROWS{1'b0}};
+    else
+      middle_q <= first[FIRST_LEVELS-1].rows_out;
+  end
+
+  // remaining levels, one cycle later
+  generate
+    for (level = 0; level < SECOND_LEVELS; level = level + 1) begin : second
+      localparam IN_ROWS  = rows_after(MIDDLE_ROWS, level);
+      localparam OUT_ROWS = rows_after(MIDDLE_ROWS, level + 1);
+      localparam GROUPS   = IN_ROWS / 3;
+
+      wire [WIDTH*IN_ROWS-1:0]  rows_in;
+      wire [WIDTH*OUT_ROWS-1:0] rows_out;
+
+      if (level == 0) begin : source
+        assign rows_in = middle_q;
+      end else begin : chain
+        assign rows_in = second[level-1].rows_out;
+      end
+
+      for (group = 0; group < GROUPS; group = group + 1) begin : adders
+        wire [WIDTH-1:0] x = rows_in[WIDTH*(3*group) +: WIDTH];
+        wire [WIDTH-1:0] y = rows_in[WIDTH*(3*group+1) +: WIDTH];
+        wire [WIDTH-1:0] z = rows_in[WIDTH*(3*group+2) +: WIDTH];
+
+        assign rows_out[WIDTH*(2*group) +: WIDTH] = x ^ y ^ z;
+        assign rows_out[WIDTH*(2*group+1) +: WIDTH] =
+          {(x[WIDTH-2:0] & y[WIDTH-2:0]) | (x[WIDTH-2:0] & z[WIDTH-2:0]) | (y[WIDTH-2:0] & z[WIDTH-2:0]), 1'b0};
+      end
+
+      for (row = 3 * GROUPS; row < IN_ROWS; row = row + 1) begin : passes
+        assign rows_out[WIDTH*(row-GROUPS) +: WIDTH] = rows_in[WIDTH*row +: WIDTH];
+      end
+    end
+  endgenerate
+
+  reg [WIDTH-1:0] sum_q;
+  reg [WIDTH-1:0] carry_q;
+  reg [WIDTH-1:0] fir_sum_q;
 
   always @(posedge datapath_clk) begin
     if (clear) begin
-      sum_q   <= {SUM_BITS{1'b0}};
-      carry_q <= {SUM_BITS{1'b0}};
+      sum_q   <= {WIDTH{1'b0}};
+      carry_q <= {WIDTH{1'b0}};
     end else begin
-      sum_q   <= tree[SUM_BITS*(ROWS-2) +: SUM_BITS];
-      carry_q <= tree[SUM_BITS*(ROWS-1) +: SUM_BITS];
+      sum_q   <= second[SECOND_LEVELS-1].rows_out[WIDTH-1:0];
+      carry_q <= second[SECOND_LEVELS-1].rows_out[2*WIDTH-1:WIDTH];
     end
   end
 
   // carry-propagate add
   always @(posedge datapath_clk) begin
     if (clear)
-      fir_sum_q <= {SUM_BITS{1'b0}};
+      fir_sum_q <= {WIDTH{1'b0}};
     else
       fir_sum_q <= sum_q + carry_q;
   end

@@ -12,91 +12,167 @@ module ec_iir_section (
   input  wire [15:0] write_data,
   input  wire [12:0] step_up,
   input  wire [12:0] step_down,
-  output wire [32:0] tail_term,
+  output wire [34:0] tail_sum,
+  output wire [34:0] tail_carry,
+  output wire        tail_round,
   output wire [15:0] numerator
 );
 
-  function [41:0] carry_of;
-    input [40:0] x;
-    input [40:0] y;
-    input [40:0] z;
+  // three carry-save trees of 19 rows, 42 bits wide: a4 * w, v[n] and b * w.
+  // each partial product row has its sign bit inverted instead of being
+  // sign-extended, the row of a negative multiplier bit is added as its
+  // ones' complement, and the constant row of each tree makes up for both.
+  // the constant of v[n] also holds the rounding term 2^16.
+  localparam WIDTH = 42;
+  localparam ROWS  = 19;
+  localparam DEPTH = 6;
+
+  localparam [41:0] POLE_CONSTANT  = (42'd1 << 17) - (42'h3ffff << 23);
+  localparam [41:0] INPUT_CONSTANT = 3 * ((42'd1 << 15) - (42'd31 << 28)) - (42'd1 << 32) + (42'd1 << 16);
+  localparam [41:0] TAIL_CONSTANT  = (42'd1 << 15) - (42'hffff << 23);
+
+  function integer rows_after;
+    input integer depth;
+    integer level;
     begin
-      carry_of = {(x & y) | (x & z) | (y & z), 1'b0};
+      rows_after = ROWS;
+      for (level = 0; level < depth; level = level + 1)
+        if (rows_after > 2)
+          rows_after = rows_after - rows_after / 3;
     end
   endfunction
 
-  reg  [23:0] state_q;
+  reg  [23:0]             state_q;
+  reg  [15:0]             numerator_q;
+  wire [3*ROWS*WIDTH-1:0] rows;
 
-  // stage 1: a4 * w by 6-bit slices of a4, and the feed-forward products
-  wire signed [23:0] state        = state_q;
-  wire signed [6:0]  slice_low    = {1'b0, pole_a4[5:0]};
-  wire signed [6:0]  slice_middle = {1'b0, pole_a4[11:6]};
-  wire signed [5:0]  slice_high   = pole_a4[17:12];
-  wire signed [17:0] power1       = pole_a;
-  wire signed [17:0] power2       = pole_a2;
-  wire signed [17:0] power3       = pole_a3;
-  wire signed [4:0]  input1       = tail_levels[9:5];
-  wire signed [4:0]  input2       = tail_levels[14:10];
-  wire signed [4:0]  input3       = tail_levels[19:15];
+  // partial products of a4 * w, by the bits of a4
+  genvar bit_index;
+  generate
+    for (bit_index = 0; bit_index < 18; bit_index = bit_index + 1) begin : pole_rows
+      wire [23:0] gated = {24{pole_a4[bit_index]}} & state_q;
+      if (bit_index < 17) begin : positive
+        assign rows[WIDTH*bit_index +: WIDTH] = {18'd0, ~gated[23], gated[22:0]} << bit_index;
+      end else begin : negative
+        assign rows[WIDTH*bit_index +: WIDTH] = {18'd0, gated[23], ~gated[22:0]} << bit_index;
+      end
+    end
+  endgenerate
 
-  wire signed [29:0] part_low     = slice_low * state;
-  wire signed [29:0] part_middle  = slice_middle * state;
-  wire signed [29:0] part_high    = slice_high * state;
-  wire signed [22:0] feed1        = power1 * input1;
-  wire signed [22:0] feed2        = power2 * input2;
-  wire signed [22:0] feed3        = power3 * input3;
+  assign rows[WIDTH*18 +: WIDTH] = POLE_CONSTANT;
 
-  reg  [29:0] part_low_q;
-  reg  [29:0] part_middle_q;
-  reg  [29:0] part_high_q;
-  reg  [22:0] feed1_q;
-  reg  [22:0] feed2_q;
-  reg  [22:0] feed3_q;
-  reg  [4:0]  input0_q;
+  // partial products of v[n], by the bits of u[n-1] to u[n-3]
+  genvar term;
+  generate
+    for (term = 0; term < 3; term = term + 1) begin : input_terms
+      wire [17:0] power = (term == 0) ? pole_a : (term == 1) ? pole_a2 : pole_a3;
+      wire [4:0]  level = tail_levels[5*(term+1) +: 5];
+
+      for (bit_index = 0; bit_index < 5; bit_index = bit_index + 1) begin : input_rows
+        wire [17:0] gated = {18{level[bit_index]}} & power;
+        if (bit_index < 4) begin : positive
+          assign rows[WIDTH*(ROWS+5*term+bit_index) +: WIDTH] = {24'd0, ~gated[17], gated[16:0]} << (11 + bit_index);
+        end else begin : negative
+          assign rows[WIDTH*(ROWS+5*term+bit_index) +: WIDTH] = {24'd0, gated[17], ~gated[16:0]} << (11 + bit_index);
+        end
+      end
+    end
+  endgenerate
+
+  // u[n] at 2^28
+  assign rows[WIDTH*(ROWS+15) +: WIDTH] = {9'd0, ~tail_levels[4], tail_levels[3:0], 28'd0};
+  assign rows[WIDTH*(ROWS+16) +: WIDTH] = INPUT_CONSTANT;
+  assign rows[WIDTH*(ROWS+17) +: 2*WIDTH] = {2*WIDTH{1'b0}};
+
+  // partial products of b * w, by the bits of b
+  generate
+    for (bit_index = 0; bit_index < 16; bit_index = bit_index + 1) begin : tail_rows
+      wire [23:0] gated = {24{numerator_q[bit_index]}} & state_q;
+      if (bit_index < 15) begin : positive
+        assign rows[WIDTH*(2*ROWS+bit_index) +: WIDTH] = {18'd0, ~gated[23], gated[22:0]} << bit_index;
+      end else begin : negative
+        assign rows[WIDTH*(2*ROWS+bit_index) +: WIDTH] = {18'd0, gated[23], ~gated[22:0]} << bit_index;
+      end
+    end
+  endgenerate
+
+  assign rows[WIDTH*(2*ROWS+16) +: WIDTH] = TAIL_CONSTANT;
+  assign rows[WIDTH*(2*ROWS+17) +: 2*WIDTH] = {2*WIDTH{1'b0}};
+
+  // 3:2 reduction of each tree to a sum and a carry row
+  genvar tree;
+  genvar level;
+  genvar group;
+  genvar row;
+  generate
+    for (tree = 0; tree < 3; tree = tree + 1) begin : trees
+      for (level = 0; level < DEPTH; level = level + 1) begin : compress
+        localparam IN_ROWS  = rows_after(level);
+        localparam OUT_ROWS = rows_after(level + 1);
+        localparam GROUPS   = IN_ROWS / 3;
+
+        wire [WIDTH*IN_ROWS-1:0]  rows_in;
+        wire [WIDTH*OUT_ROWS-1:0] rows_out;
+
+        if (level == 0) begin : source
+          assign rows_in = rows[WIDTH*ROWS*tree +: WIDTH*ROWS];
+        end else begin : chain
+          assign rows_in = compress[level-1].rows_out;
+        end
+
+        for (group = 0; group < GROUPS; group = group + 1) begin : adders
+          wire [WIDTH-1:0] x = rows_in[WIDTH*(3*group) +: WIDTH];
+          wire [WIDTH-1:0] y = rows_in[WIDTH*(3*group+1) +: WIDTH];
+          wire [WIDTH-1:0] z = rows_in[WIDTH*(3*group+2) +: WIDTH];
+
+          assign rows_out[WIDTH*(2*group) +: WIDTH] = x ^ y ^ z;
+          assign rows_out[WIDTH*(2*group+1) +: WIDTH] =
+            {(x[WIDTH-2:0] & y[WIDTH-2:0]) | (x[WIDTH-2:0] & z[WIDTH-2:0]) | (y[WIDTH-2:0] & z[WIDTH-2:0]), 1'b0};
+        end
+
+        for (row = 3 * GROUPS; row < IN_ROWS; row = row + 1) begin : passes
+          assign rows_out[WIDTH*(row-GROUPS) +: WIDTH] = rows_in[WIDTH*row +: WIDTH];
+        end
+      end
+    end
+  endgenerate
+
+  wire [41:0] pole_sum    = trees[0].compress[DEPTH-1].rows_out[WIDTH-1:0];
+  wire [41:0] pole_carry  = trees[0].compress[DEPTH-1].rows_out[2*WIDTH-1:WIDTH];
+  wire [41:0] input_sum   = trees[1].compress[DEPTH-1].rows_out[WIDTH-1:0];
+  wire [41:0] input_carry = trees[1].compress[DEPTH-1].rows_out[2*WIDTH-1:WIDTH];
+  wire [41:0] tail_row0   = trees[2].compress[DEPTH-1].rows_out[WIDTH-1:0];
+  wire [41:0] tail_row1   = trees[2].compress[DEPTH-1].rows_out[2*WIDTH-1:WIDTH];
+
+  // stage 1 of the recursion
+  reg  [41:0] pole_sum_q;
+  reg  [41:0] pole_carry_q;
+  reg  [41:0] input_sum_q;
+  reg  [41:0] input_carry_q;
 
   always @(posedge datapath_clk) begin
     if (clear) begin
-      part_low_q    <= 30'd0;
-      part_middle_q <= 30'd0;
-      part_high_q   <= 30'd0;
-      feed1_q       <= 23'd0;
-      feed2_q       <= 23'd0;
-      feed3_q       <= 23'd0;
-      input0_q      <= 5'd0;
+      pole_sum_q    <= 42'd0;
+      pole_carry_q  <= 42'd0;
+      input_sum_q   <= 42'd0;
+      input_carry_q <= 42'd0;
     end else begin
-      part_low_q    <= part_low;
-      part_middle_q <= part_middle;
-      part_high_q   <= part_high;
-      feed1_q       <= feed1;
-      feed2_q       <= feed2;
-      feed3_q       <= feed3;
-      input0_q      <= tail_levels[4:0];
+      pole_sum_q    <= pole_sum;
+      pole_carry_q  <= pole_carry;
+      input_sum_q   <= input_sum;
+      input_carry_q <= input_carry;
     end
   end
 
-  // stage 2: carry-save sum of the slices, v[n] and the rounding constant
-  wire [41:0] row0 = {{12{part_low_q[29]}}, part_low_q};
-  wire [41:0] row1 = {{6{part_middle_q[29]}}, part_middle_q, 6'd0};
-  wire [41:0] row2 = {part_high_q, 12'd0};
-  wire [41:0] row3 = {{8{feed1_q[22]}}, feed1_q, 11'd0};
-  wire [41:0] row4 = {{8{feed2_q[22]}}, feed2_q, 11'd0};
-  wire [41:0] row5 = {{8{feed3_q[22]}}, feed3_q, 11'd0};
-  wire [41:0] row6 = {{9{input0_q[4]}}, input0_q, 11'd0, 1'b1, 16'd0};
-
-  wire [41:0] sum1   = row0 ^ row1 ^ row2;
-  wire [41:0] carry1 = carry_of(row0[40:0], row1[40:0], row2[40:0]);
-  wire [41:0] sum2   = row3 ^ row4 ^ row5;
-  wire [41:0] carry2 = carry_of(row3[40:0], row4[40:0], row5[40:0]);
-  wire [41:0] sum3   = sum1 ^ carry1 ^ sum2;
-  wire [41:0] carry3 = carry_of(sum1[40:0], carry1[40:0], sum2[40:0]);
-  wire [41:0] sum4   = sum3 ^ carry3 ^ carry2;
-  wire [41:0] carry4 = carry_of(sum3[40:0], carry3[40:0], carry2[40:0]);
-  wire [41:0] sum5   = sum4 ^ carry4 ^ row6;
-  wire [41:0] carry5 = carry_of(sum4[40:0], carry4[40:0], row6[40:0]);
-
-  // the 17 fraction bits dropped by the shift only pass on their carry,
-  // which is set exactly when sum > ~carry over those bits
-  wire        fraction_carry = sum5[16:0] > ~carry5[16:0];
+  // stage 2: four rows to two, and the carry out of the 17 bits that the
+  // shift drops, which is set exactly when sum > ~carry over those bits
+  wire [41:0] merge_sum1   = pole_sum_q ^ pole_carry_q ^ input_sum_q;
+  wire [41:0] merge_carry1 = {(pole_sum_q[40:0] & pole_carry_q[40:0]) | (pole_sum_q[40:0] & input_sum_q[40:0])
+                              | (pole_carry_q[40:0] & input_sum_q[40:0]), 1'b0};
+  wire [41:0] merge_sum2   = merge_sum1 ^ merge_carry1 ^ input_carry_q;
+  wire [41:0] merge_carry2 = {(merge_sum1[40:0] & merge_carry1[40:0]) | (merge_sum1[40:0] & input_carry_q[40:0])
+                              | (merge_carry1[40:0] & input_carry_q[40:0]), 1'b0};
+  wire        fraction_carry = merge_sum2[16:0] > ~merge_carry2[16:0];
 
   reg  [24:0] sum_q;
   reg  [24:0] carry_q;
@@ -108,8 +184,8 @@ module ec_iir_section (
       carry_q          <= 25'd0;
       fraction_carry_q <= 1'b0;
     end else begin
-      sum_q            <= sum5[41:17];
-      carry_q          <= carry5[41:17];
+      sum_q            <= merge_sum2[41:17];
+      carry_q          <= merge_carry2[41:17];
       fraction_carry_q <= fraction_carry;
     end
   end
@@ -125,7 +201,7 @@ module ec_iir_section (
   end
 
   // stage 4: saturate into the state register
-  wire        total_fits = total_q[24] == total_q[23];
+  wire        total_fits  = total_q[24] == total_q[23];
   wire [23:0] total_limit = {total_q[24], {23{~total_q[24]}}};
 
   always @(posedge datapath_clk) begin
@@ -137,32 +213,26 @@ module ec_iir_section (
       state_q <= total_limit;
   end
 
-  // b * w in two halves of b
-  reg  [15:0] numerator_q;
-
-  wire signed [7:0]  numerator_high = numerator_q[15:8];
-  wire signed [8:0]  numerator_low  = {1'b0, numerator_q[7:0]};
-  wire signed [31:0] product_high   = numerator_high * state;
-  wire signed [31:0] product_low    = numerator_low * state;
-  wire [6:0]         unused_product_bits = product_low[6:0];
-
-  reg  [31:0] product_high_q;
-  reg  [24:0] product_low_q;
-  reg  [32:0] tail_q;
+  // b * w in carry-save form, with the carry out of the 7 bits dropped by the shift
+  reg  [34:0] tail_sum_q;
+  reg  [34:0] tail_carry_q;
+  reg         tail_round_q;
 
   always @(posedge datapath_clk) begin
     if (clear) begin
-      product_high_q <= 32'd0;
-      product_low_q  <= 25'd0;
-      tail_q         <= 33'd0;
+      tail_sum_q   <= 35'd0;
+      tail_carry_q <= 35'd0;
+      tail_round_q <= 1'b0;
     end else begin
-      product_high_q <= product_high;
-      product_low_q  <= product_low[31:7];
-      tail_q         <= {product_high_q, 1'b0} + {{8{product_low_q[24]}}, product_low_q};
+      tail_sum_q   <= tail_row0[41:7];
+      tail_carry_q <= tail_row1[41:7];
+      tail_round_q <= tail_row0[6:0] > ~tail_row1[6:0];
     end
   end
 
-  assign tail_term = tail_q;
+  assign tail_sum   = tail_sum_q;
+  assign tail_carry = tail_carry_q;
+  assign tail_round = tail_round_q;
 
   // sign of w, carried to the cycle of its update
   reg  [9:0] sign_q;

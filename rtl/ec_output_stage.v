@@ -11,8 +11,12 @@ module ec_output_stage (
   input  wire        adc_valid,
   input  wire [9:0]  adc_data,
   input  wire [24:0] fir_sum,
-  input  wire [32:0] tail_term0,
-  input  wire [32:0] tail_term1,
+  input  wire [34:0] tail_sum0,
+  input  wire [34:0] tail_carry0,
+  input  wire        tail_round0,
+  input  wire [34:0] tail_sum1,
+  input  wire [34:0] tail_carry1,
+  input  wire        tail_round1,
   output wire        res_valid,
   output wire [11:0] res_data,
   output wire        update,
@@ -48,10 +52,26 @@ module ec_output_stage (
       sample_q <= adc_data;
   end
 
+  // both tail terms, from four carry-save rows. the carry rows have a free
+  // least significant bit, which takes the rounding carry of each section.
+  wire [34:0] merge_sum1   = tail_sum0 ^ tail_carry0 ^ tail_sum1;
+  wire [34:0] merge_carry1 = {(tail_sum0[33:0] & tail_carry0[33:0]) | (tail_sum0[33:0] & tail_sum1[33:0])
+                              | (tail_carry0[33:0] & tail_sum1[33:0]), tail_round0};
+  wire [34:0] merge_sum2   = merge_sum1 ^ merge_carry1 ^ tail_carry1;
+  wire [34:0] merge_carry2 = {(merge_sum1[33:0] & merge_carry1[33:0]) | (merge_sum1[33:0] & tail_carry1[33:0])
+                              | (merge_carry1[33:0] & tail_carry1[33:0]), tail_round1};
+
+  reg  [34:0] tail_q;
+
+  always @(posedge datapath_clk) begin
+    if (clear)
+      tail_q <= 35'd0;
+    else
+      tail_q <= merge_sum2 + merge_carry2;
+  end
+
   // estimate
-  wire [34:0] estimate_sum = {{6{fir_sum[24]}}, fir_sum, 4'd0}
-                           + {{2{tail_term0[32]}}, tail_term0}
-                           + {{2{tail_term1[32]}}, tail_term1};
+  wire [34:0] estimate_sum = {{6{fir_sum[24]}}, fir_sum, 4'd0} + tail_q;
   wire        estimate_fits = (&estimate_sum[34:23]) | ~(|estimate_sum[34:23]);
   wire [23:0] estimate_limit = {estimate_sum[34], {23{~estimate_sum[34]}}};
 

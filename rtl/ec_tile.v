@@ -48,8 +48,12 @@ module ec_tile #(
   wire [TAPS*2-1:0]     signs;
   wire [TAPS*16-1:0]    coefficients;
   wire [24:0]           fir_sum;
-  wire [32:0]           tail_term0;
-  wire [32:0]           tail_term1;
+  wire [34:0]           tail_sum0;
+  wire [34:0]           tail_carry0;
+  wire                  tail_round0;
+  wire [34:0]           tail_sum1;
+  wire [34:0]           tail_carry1;
+  wire                  tail_round1;
   wire [15:0]           numerator0;
   wire [15:0]           numerator1;
   wire                  update;
@@ -160,7 +164,9 @@ module ec_tile #(
     .write_data   (write_data),
     .step_up      (tail_step_up),
     .step_down    (tail_step_down),
-    .tail_term    (tail_term0),
+    .tail_sum     (tail_sum0),
+    .tail_carry   (tail_carry0),
+    .tail_round   (tail_round0),
     .numerator    (numerator0)
   );
 
@@ -178,7 +184,9 @@ module ec_tile #(
     .write_data   (write_data),
     .step_up      (tail_step_up),
     .step_down    (tail_step_down),
-    .tail_term    (tail_term1),
+    .tail_sum     (tail_sum1),
+    .tail_carry   (tail_carry1),
+    .tail_round   (tail_round1),
     .numerator    (numerator1)
   );
 
@@ -195,8 +203,12 @@ module ec_tile #(
     .adc_valid      (adc_valid),
     .adc_data       (adc_data),
     .fir_sum        (fir_sum),
-    .tail_term0     (tail_term0),
-    .tail_term1     (tail_term1),
+    .tail_sum0      (tail_sum0),
+    .tail_carry0    (tail_carry0),
+    .tail_round0    (tail_round0),
+    .tail_sum1      (tail_sum1),
+    .tail_carry1    (tail_carry1),
+    .tail_round1    (tail_round1),
     .res_valid      (res_valid),
     .res_data       (res_data),
     .update         (update),
