@@ -38,11 +38,11 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",
-      "+test=vectors +vectors=tests/cases/tile_t20_basic.hex",
-      "+test=vectors +vectors=tests/cases/tile_t20_echo.hex",
-      "+test=vectors +vectors=tests/cases/tile_t20_reset.hex",
-      "+test=vectors +vectors=tests/cases/tile_t20_saturate.hex",
-      "+test=vectors +vectors=tests/cases/tile_t20_wake.hex"
+      "+test=vectors +vectors=tests/cases/tile_t16_basic.hex",
+      "+test=vectors +vectors=tests/cases/tile_t16_echo.hex",
+      "+test=vectors +vectors=tests/cases/tile_t16_reset.hex",
+      "+test=vectors +vectors=tests/cases/tile_t16_saturate.hex",
+      "+test=vectors +vectors=tests/cases/tile_t16_wake.hex"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2,7 +2,7 @@
 
 from collections import deque
 
-TAPS_DEFAULT = 20
+TAPS_DEFAULT = 16
 STEP_RESET = 0x8463
 POLE_LIMIT = 130560
 HISTORY_EXTRA = 6

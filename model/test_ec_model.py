@@ -379,15 +379,16 @@ def test_saturate_scenario_reaches_every_limit():
 
 @pytest.mark.parametrize("scenario", gen.SCENARIOS)
 def test_committed_vectors_are_current(scenario):
-    path = os.path.join(gen.OUTPUT_DIR, "tile_t20_%s.hex" % scenario)
+    taps = em.TAPS_DEFAULT
+    path = os.path.join(gen.OUTPUT_DIR, "tile_t%d_%s.hex" % (taps, scenario))
     assert os.path.exists(path), path
     with open(path) as handle:
         committed = handle.read()
-    assert committed == gen.build(scenario, 20, {})
+    assert committed == gen.build(scenario, taps, {})
 
 
 def test_other_tap_counts_build():
-    for taps in (16, 28):
+    for taps in (20, 28):
         text = gen.build("basic", taps, {})
         lines = [line for line in text.splitlines() if not line.startswith("//")]
         assert all(len(line.split()) == len(gen.FIELDS) for line in lines)

@@ -1,5 +1,5 @@
 module ec_tile #(
-  parameter TAPS = 20
+  parameter TAPS = 16
 ) (
   input  wire        clk,
   input  wire        rst_n,

@@ -403,6 +403,7 @@ module ec_tile_tb;
   logic [23:0] vectors[VECTOR_WORDS];
 
   task automatic run_vectors(string file);
+    int file_taps;
     int lines;
     int checked_lines;
     for (int i = 0; i < VECTOR_WORDS; i++) vectors[i] = 24'hFFFFFF;
@@ -414,8 +415,14 @@ module ec_tile_tb;
       fail($sformatf("%s: %0d lines read, or lines of the wrong length", file, lines));
       return;
     end
-    if (taps != 20) begin
-      fail($sformatf("%s holds vectors for 20 taps and the tile has %0d", file, taps));
+    // the file name carries the tap count that the model built it for
+    file_taps = 0;
+    for (int i = 0; i + 6 < file.len(); i++)
+      if (file.substr(i, i + 5) == "tile_t") begin
+        file_taps = file.substr(i + 6, i + 7).atoi();
+      end
+    if (taps != file_taps) begin
+      fail($sformatf("%s holds vectors for %0d taps and the tile has %0d", file, file_taps, taps));
       return;
     end
     $display("%s: %0d cycles", file, lines);
