@@ -1,0 +1,120 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+LEVEL ?= ec_tile
+THREADS ?= 6
+include flow/settings/$(LEVEL).mk
+
+export THREADS
+export FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export BUILD_DIR := build/$(LEVEL)
+export SDC := flow/constraints/$(LEVEL).sdc
+export TMPDIR := /tmp
+
+B := $(BUILD_DIR)
+KIT := build/kit
+OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+
+# kit views
+# Liberty files are unpacked once into the build, since ABC reads no gzip.
+vt_tag = $(patsubst %VT,%,$(1))
+kit_libs = $(foreach vt,$(1),$(foreach group,AO_211120 INVBUF_220122 OA_211120 SIMPLE_211120 SEQ_220123,\
+  $(KIT)/asap7sc7p5t_$(word 1,$(subst _, ,$(group)))_$(vt)_$(2)_nldm_$(word 2,$(subst _, ,$(group))).lib))
+kit_lefs = $(foreach vt,$(1),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
+
+export SYNTH_LIBS := $(call kit_libs,$(SYNTH_VT) $(filter-out $(SYNTH_VT),$(FLOP_VT)),SS)
+export FLOP_LIB := $(KIT)/asap7sc7p5t_SEQ_$(FLOP_VT)_SS_nldm_220123.lib
+export LIBS_SS := $(call kit_libs,$(REPAIR_VT),SS) $(MACRO_LIBS_SS)
+export LIBS_FF := $(call kit_libs,$(REPAIR_VT),FF) $(MACRO_LIBS_FF)
+export LIBS_TT := $(call kit_libs,$(REPAIR_VT),TT) $(MACRO_LIBS_TT)
+export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS := $(call kit_lefs,$(REPAIR_VT))
+export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+
+RTL := $(shell grep -o '"rtl/[^"]*"' designs/$(LEVEL).json | tr -d '"') designs/$(LEVEL).json
+MACRO_LEFS ?=
+MACRO_VIEWS ?=
+export MACRO_LEFS
+
+.PHONY: all synth floorplan pdn scan gplace place abstract early check clean-level
+all: place
+
+$(KIT)/%.lib:
+	mkdir -p $(KIT)
+	source=$(PLATFORM_DIR)/lib/NLDM/$*.lib; \
+	if [ -f $$source.gz ]; then zcat $$source.gz > $@.tmp; else cp $$source $@.tmp; fi; \
+	mv $@.tmp $@
+
+$(B)/logs $(B)/reports:
+	mkdir -p $@
+
+# synthesis
+synth: $(B)/1_synth.v
+$(B)/1_synth.v: $(RTL) flow/scripts/synth.tcl flow/settings/$(LEVEL).mk $(SYNTH_LIBS) | $(B)/logs $(B)/reports
+	yosys -c flow/scripts/synth.tcl -l $(B)/logs/1_synth.log > /dev/null || { tail -20 $(B)/logs/1_synth.log; exit 1; }
+
+# stages
+# Each stage reads the checkpoint of the one before and writes its own.
+define stage
+$(B)/$(1).odb: $(2) flow/scripts/$(3).tcl flow/scripts/open.tcl $(4) $(SDC) flow/settings/$(LEVEL).mk $(LIBS_SS) | $(B)/logs $(B)/reports
+	$(OPENROAD) flow/scripts/$(3).tcl > $(B)/logs/$(1).log 2>&1 || { tail -20 $(B)/logs/$(1).log; exit 1; }
+endef
+
+$(eval $(call stage,2_floorplan,$(B)/1_synth.v $(MACRO_VIEWS),$(FLOORPLAN_SCRIPT),flow/scripts/$(PINS_SCRIPT).tcl))
+$(eval $(call stage,3_pdn,$(B)/2_floorplan.odb,$(PDN_SCRIPT)))
+$(eval $(call stage,4_scan,$(B)/3_pdn.odb,scan_replace))
+$(eval $(call stage,5_gplace,$(B)/4_scan.odb,global_place,flow/scripts/$(PINS_SCRIPT).tcl flow/scripts/scan_stitch.tcl flow/scripts/flow_checks.tcl))
+$(eval $(call stage,6_place,$(B)/5_gplace.odb,detail_place))
+
+floorplan: $(B)/2_floorplan.odb
+pdn: $(B)/3_pdn.odb
+scan: $(B)/4_scan.odb
+gplace: $(B)/5_gplace.odb
+place: $(B)/6_place.odb
+
+# views of a placed block for the level above
+abstract: $(B)/$(DESIGN).lef $(B)/$(DESIGN)_ss.lib $(B)/$(DESIGN)_ff.lib $(B)/$(DESIGN)_tt.lib
+$(B)/$(DESIGN).lef: $(B)/6_place.odb flow/scripts/abstract_lef.tcl
+	$(OPENROAD) flow/scripts/abstract_lef.tcl > $(B)/logs/abstract_lef.log 2>&1 || { tail -20 $(B)/logs/abstract_lef.log; exit 1; }
+$(B)/$(DESIGN)_%.lib: $(B)/6_place.odb flow/scripts/timing_model.tcl flow/scripts/open.tcl $(SDC) $(LIBS_SS) $(LIBS_FF) $(LIBS_TT)
+	CORNER=$* $(OPENROAD) flow/scripts/timing_model.tcl > $(B)/logs/timing_model_$*.log 2>&1 || { tail -20 $(B)/logs/timing_model_$*.log; exit 1; }
+
+# the tile's views, built by its own level
+ifneq ($(LEVEL),ec_tile)
+build/ec_tile/ec_tile.lef: FORCE
+	$(MAKE) LEVEL=ec_tile $@
+build/ec_tile/ec_tile_%.lib: FORCE
+	$(MAKE) LEVEL=ec_tile $@
+endif
+.PHONY: FORCE
+FORCE:
+
+# checks
+SIGNOFF := signoff run -j $(THREADS)
+early: $(B)/$(EARLY_INPUT)
+	$(SIGNOFF) signoff/$(LEVEL).toml --early $(B)/$(EARLY_INPUT) --out build/signoff/$(LEVEL).early.ci
+
+check: $(B)/6_place.odb flow/checks/floorplan.tcl
+	LEVEL=$(LEVEL) $(OPENROAD) flow/checks/floorplan.tcl
+
+check-negative: $(B)/6_place.odb flow/checks/floorplan.tcl flow/checks/negative.sh
+	flow/checks/negative.sh $(LEVEL)
+
+clean-level:
+	rm -rf $(B)
+
+# both levels
+.PHONY: tile top ci
+tile:
+	$(MAKE) LEVEL=ec_tile place
+
+top:
+	$(MAKE) LEVEL=attic_ec place
+
+ci:
+	$(SIGNOFF) signoff/ec_tile.toml --only lock,design,bench
+	$(SIGNOFF) signoff/attic_ec.toml --only lock,design,bench
+	$(MAKE) LEVEL=ec_tile place early check check-negative
+	$(MAKE) LEVEL=attic_ec synth early

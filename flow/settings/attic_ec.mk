@@ -1,0 +1,46 @@
+# synthesis
+export DESIGN = attic_ec
+export CLOCK_PERIOD_PS = 1250
+export FLOP_VT = LVT
+export SYNTH_VT = LVT RVT
+export REPAIR_VT = LVT RVT SLVT
+
+# tile views
+export MACRO_LEFS = build/ec_tile/ec_tile.lef
+MACRO_LIBS_SS = build/ec_tile/ec_tile_ss.lib
+MACRO_LIBS_FF = build/ec_tile/ec_tile_ff.lib
+MACRO_LIBS_TT = build/ec_tile/ec_tile_tt.lib
+MACRO_VIEWS = $(MACRO_LEFS) $(MACRO_LIBS_SS) $(MACRO_LIBS_FF) $(MACRO_LIBS_TT)
+
+# floorplan
+export FLOORPLAN_SCRIPT = floorplan_top
+export PINS_SCRIPT = pins_top
+export CORE_MARGIN_UM = 0.54
+export EDGE_STRIP_UM = 10
+export LOGIC_STRIP_UM = 35
+export CHANNEL_UM = 12
+export KEEPOUT_UM = 35
+export KEEPOUT_GAP_UM = 6
+export MACRO_HALO_UM = 1.08
+export PIN_LAYER_HORIZONTAL = M4
+export PIN_LAYER_VERTICAL = M5
+export TAP_DISTANCE_UM = 25
+
+# power grid
+export PDN_SCRIPT = pdn_top
+
+# scan
+export SCAN_CHAINS = 8:clk 9:ring_clk
+export SCAN_SYNC_FIRST = *_sync.stage1_q_reg
+
+# placement
+export PLACE_DENSITY = 0.60
+export SETUP_MARGIN_PS = 0
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MIN_CLOCK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# sign-off
+export EARLY_INPUT = 1_synth.v

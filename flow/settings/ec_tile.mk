@@ -1,0 +1,47 @@
+# synthesis
+export DESIGN = ec_tile
+export CLOCK_PERIOD_PS = 1250
+export FLATTEN = 1
+
+# Flops take LVT for their clock-to-output. The logic maps to LVT and RVT,
+# and SLVT is left to timing repair alone, which keeps it far below the 25%
+# cap of the requirements. An LVT cell leaks about 6 times an RVT cell and an
+# SLVT cell about 36 times, so every SLVT cell counts against idle power.
+export FLOP_VT = LVT
+export SYNTH_VT = LVT RVT
+export REPAIR_VT = LVT RVT SLVT
+
+# floorplan
+export FLOORPLAN_SCRIPT = floorplan_tile
+export CORE_UTILIZATION = 0.60
+export CORE_MARGIN_UM = 1.08
+export PINS_SCRIPT = pins_tile
+export PIN_LAYER_HORIZONTAL = M4
+export PIN_LAYER_VERTICAL = M5
+export PINS_SOUTH = adc_*
+export PINS_NORTH = tx_*
+export PINS_EAST = res_*
+export PINS_WEST = clk rst_n ctl_* cfg_* sts_* pole_* scan_*
+export TAP_DISTANCE_UM = 25
+
+# power grid
+export PDN_SCRIPT = pdn_tile
+export PDN_STRAP_WIDTH_UM = 0.12
+export PDN_STRAP_SPACING_UM = 0.072
+export PDN_STRAP_PITCH_UM = 2.976
+export PDN_STRAP_OFFSET_UM = 1.5
+
+# scan
+export SCAN_CHAINS = 0:clk 1:clk 2:clk 3:clk
+
+# placement
+export PLACE_DENSITY = 0.68
+export SETUP_MARGIN_PS = 0
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MIN_CLOCK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M5
+
+# sign-off
+export EARLY_INPUT = 6_place.odb

@@ -1,0 +1,32 @@
+include = "signoff/ec_tile.limits.toml"
+design = "designs/ec_tile.json"
+
+[files]
+synth = "build/ec_tile/1_synth.v"
+odb = "build/ec_tile/10_final.odb"
+gds = "build/ec_tile/10_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/ec_tile.sdc"]
+vars = { SDC_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/ec_tile.sdc"]
+vars = { SDC_MODE = "shift" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and their four chains are added after synthesis, by placement"
+
+# Tile ports run register to register inside the top, and each side gets
+# half the core period.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
