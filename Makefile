@@ -118,3 +118,12 @@ ci:
 	$(SIGNOFF) signoff/attic_ec.toml --only lock,design,bench
 	$(MAKE) LEVEL=ec_tile place early check check-negative
 	$(MAKE) LEVEL=attic_ec synth early
+
+# layout picture of the placed level
+PYTHON_EXE ?= /opt/eda/bin/python3
+.PHONY: picture
+picture: $(B)/6_place.png
+$(B)/6_place.png: $(B)/6_place.odb flow/scripts/layout_picture.tcl flow/scripts/layout_picture.py | $(B)/logs
+	PICTURE_INPUT=$(B)/6_place.odb PICTURE_TEXT=$(B)/6_place.layout.txt \
+	  $(OPENROAD) flow/scripts/layout_picture.tcl > $(B)/logs/layout_picture.log 2>&1 || { tail -20 $(B)/logs/layout_picture.log; exit 1; }
+	$(PYTHON_EXE) flow/scripts/layout_picture.py $(B)/6_place.layout.txt $@

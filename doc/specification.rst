@@ -39,7 +39,9 @@ Levels
 The tile is hardened once and placed sixteen times. Its RTL stays in the
 top's file list and is instantiated with no parameter override. The FIR
 length is the tile parameter ``TAPS``, which sets the tile's area but not its
-throughput.
+throughput. It was planned at 20 and is set to 16, the accepted length that
+comes nearest the planned 24,000 cells (25,698 mapped cells at 16 against
+27,949 at 20).
 
 Clocks and modes
 ----------------
@@ -261,7 +263,10 @@ replacement at 60% utilization:
 
    S = sqrt(cell area / 0.60)
 
-which is about 68 um for 24,000 cells at the kit's mean cell area. Pins sit
+which was planned at about 68 um for 24,000 cells. At TAPS = 16 the placed
+tile holds 3,406 um2 of cells with its scan flops, so its core side is
+75.6 um and its die 77.76 um with a 1.08 um margin, on the row and track
+grid. Pins sit
 on the sides of the data flow: ``adc_`` south, ``tx_`` north, ``res_`` east,
 and ``ctl_``, ``cfg_``, ``sts_``, ``pole_``, ``scan_``, `clk` and `rst_n`
 west, facing the top's logic strip. The tile routes on M1 to M5, with M1 and
@@ -281,12 +286,20 @@ east edge beside row r.
    width  = 10 + 35 + 4 S + 3 x 12 + 10     (363 um at S = 68)
    height = 10 + 4 S + 3 x 12 + 10          (328 um at S = 68)
 
+With the tile's die of 77.76 um and the channels, strips and tile origins
+rounded to the top's row and track grid (tiles step by multiples of 0.432 um
+in x and 2.16 um in y), the channels are 11.664 um wide and 10.8 um high and
+the die is 402.624 x 365.040 um.
+
 A strip about 10 um wide along each edge holds the port registers beside
 their pins. A 35 um strip along the west edge, between the west register
 strip and column 0, holds the top's logic. The 35 x 35 um monitor keep-out
 sits at the south end of that strip, about 6 um above the south register
 strip and 6 um from column 0, so it is off center and near the south edge
-without widening any channel. It blocks cells and M1 to M5. Top signals
+without widening any channel. A 35 um square that stands 6 um off column 0
+cannot lie wholly inside a 35 um strip, so it reaches 6 um into the west
+register strip at its south end, where that strip has no pins. It lies at
+(4.79, 16.80) to (39.79, 51.80) um and blocks cells and M1 to M5. Top signals
 cross it and the tiles on M6 and M7 only. The ring pins are on the west edge
 above the keep-out.
 

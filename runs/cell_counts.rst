@@ -60,13 +60,13 @@ which the placed figures below come, gives:
      - area with scan flops (um2)
    * - ec_tile
      - 20
-     - 28,325
-     - 1,766
+     - 25,593
+     - 1,638
      - 10
-     - 6,690
-     - 21,635
-     - 3,624.4
-     - 3,753.2
+     - 7,012
+     - 18,581
+     - 3,287.0
+     - 3,406.4
    * - attic_ec
      - 20
      - 10,157 and 16 tiles
@@ -80,9 +80,9 @@ which the placed figures below come, gives:
 At the first synthesis the tile had 1.38 times the planned 24,000 cells, within the 1.5 times that
 the size check allows, and 7% more flops than the planned 2,000. At 60%
 utilization its core side was 84.24 um (die 86.40 um with a 1.08 um margin)
-against the planned 68 um. With the latest RTL the core side is 79.38 um and
-the die 81.54 um, which takes the top's die from about 363 x 328 um to
-about 424 x 387 um. 2,147 of the first tile's cells were buffers from ABC.
+against the planned 68 um. With the latest RTL the core side is 75.60 um and
+the die 77.76 um, which takes the top's die from about 363 x 328 um to
+402.624 x 365.040 um. 2,147 of the first tile's cells were buffers from ABC.
 Timing-driven placement removes and rebuffers them. Neither the clock tree
 nor hold repair has run yet.
 

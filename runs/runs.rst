@@ -1,0 +1,89 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is setup at SS with ideal
+clocks, 5% OCV and the locked uncertainty, hold likewise before any clock
+tree. Overflow and DRC need global and detailed routing, which no run has
+reached yet, so those columns read "not run". Commits name the tree that the
+run was made on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - area
+     - commit
+     - record
+   * - first synthesis
+     - ec_tile, TAPS 20
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 4,088.2 um2, 33,004 cells
+     - e561e2b (RTL then uncommitted)
+     - `First synthesis <cell_counts.rst>`_
+   * - TAPS trials
+     - ec_tile, TAPS 16 to 28
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 3,290.4 um2 at 16 to 4,159.8 at 28
+     - 8ce7415
+     - `Choice of TAPS <cell_counts.rst>`_
+   * - tile placed
+     - ec_tile, TAPS 16
+     - detailed placement
+     - +231.9
+     - 0
+     - +15.7
+     - not run
+     - not run
+     - 3,405.7 um2 of cells, 60% of a 77.76 um die
+     - e20fc55
+     - `Placed tile and top <placed.rst>`_
+   * - top placed
+     - attic_ec
+     - detailed placement
+     - +173.1
+     - 0
+     - +38.0
+     - not run
+     - not run
+     - 402.624 x 365.040 um die, 68% utilization
+     - e20fc55
+     - `Placed tile and top <placed.rst>`_
+   * - top mutants, first
+     - attic_ec
+     - RTL
+     - not timed
+     -
+     -
+     -
+     -
+     - reference run failed
+     - 86ea74a
+     - `Mutants at the top <mutants.rst>`_
+   * - top mutants, second
+     - attic_ec
+     - RTL
+     - not timed
+     -
+     -
+     -
+     -
+     - 24 of 30 and the control bar met
+     - abca6d8
+     - `Mutants at the top <mutants.rst>`_
