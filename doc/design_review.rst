@@ -34,8 +34,9 @@ say tile.
      - high
      - The registered reset forces every gate enable open. The minimum
        reset length covers the registers, the gates and the handshake.
-     - ``test=resets`` from random start states; the four-state reset run
-       of the flow (w, b, coefficients and every valid known after reset)
+     - ``test=resets`` from random start states; tile vectors ``reset``.
+       The four-state reset run (w, b, coefficients and every valid known
+       after reset) is not written yet
    * - R3
      - Back-to-back pole writes through a four-cycle handshake were applied
        one in four with no sign of loss, and a node took a write while the
@@ -88,8 +89,9 @@ say tile.
      - `scan_en` goes straight to the scan flops and gate test pins. The
        keep-out sits at the south end of the west logic strip in a regular
        array.
-     - the scan shift simulation through every chain; the floorplan check
-       of channel widths and keep-out
+     - the floorplan check of channel widths and keep-out
+       (``make LEVEL=attic_ec check``). The scan shift simulation through
+       every chain is not written yet
    * - R10
      - A wake about 100 cycles after the last symbol cleared a tail that was
        still 27 counts on the line, and adaptation then learned the error.
