@@ -92,7 +92,8 @@ endif
 FORCE:
 
 # checks
-SIGNOFF := signoff run -j $(THREADS)
+SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF := signoff run -j $(SIGNOFF_JOBS)
 early: $(B)/$(EARLY_INPUT)
 	$(SIGNOFF) signoff/$(LEVEL).toml --early $(B)/$(EARLY_INPUT) --out build/signoff/$(LEVEL).early.ci
 
@@ -114,8 +115,9 @@ top:
 	$(MAKE) LEVEL=attic_ec place
 
 ci:
-	$(SIGNOFF) signoff/ec_tile.toml --only lock,design,bench
-	$(SIGNOFF) signoff/attic_ec.toml --only lock,design,bench
+	$(SIGNOFF) signoff/ec_tile.toml --only lock,design,bench,mutants
+	$(SIGNOFF) signoff/attic_ec.toml --only lock,design,bench,mutants
+	python3 -m pytest -q model
 	$(MAKE) LEVEL=ec_tile place early check check-negative
 	$(MAKE) LEVEL=attic_ec synth early
 

@@ -62,7 +62,8 @@
       "+test=resets +seed=2",
       "+test=saturate",
       "+test=gaps +seed=3",
-      "+test=wake"
+      "+test=wake",
+      "+test=tails"
     ]
   },
   "spec": "doc/specification.rst",

@@ -91,6 +91,7 @@ module attic_ec_tb;
   // run state
 
   prng rng;
+  prng setup_rng;
   int errors = 0;
   int max_errors = 10;
   int taps = 20;
@@ -129,6 +130,8 @@ module attic_ec_tb;
 
   // traffic of each pair: 0 echo, 1 random samples, 2 quiet line, 3 nothing
   int kind[PAIRS];
+  int code_low[PAIRS];
+  int code_count[PAIRS];
   int adc_pct[PAIRS];
   int tx_pct[PAIRS];
   echo_channel chan[PAIRS];
@@ -168,7 +171,7 @@ module attic_ec_tb;
       bit v;
       bit [3:0] code;
       v = rng.chance(tx_pct[p]);
-      code = 4'(rng.below(16));
+      code = 4'(code_low[p] + rng.below(code_count[p]));
       case (kind[p])
         0: y = chan[p].sample(rng, v, code);
         1: y = rng.range(-512, 511);
@@ -287,8 +290,21 @@ module attic_ec_tb;
     endcase
   endfunction
 
+  function automatic bit events_due(tile_set ts, longint t);
+    foreach (ts.h[i]) begin
+      tile_hyp h;
+      h = ts.h[i];
+      if (h.bq.size() > 0 && h.bq[0].lo <= t) return 1;
+      if (h.p0q.size() > 0 && h.p0q[0].lo <= t) return 1;
+      if (h.p1q.size() > 0 && h.p1q[0].lo <= t) return 1;
+      if (h.tq.size() > 0 && h.tq[0].lo <= t) return 1;
+    end
+    return 0;
+  endfunction
+
   // each open event applies in this cycle or waits, and one that may never have happened may be gone
   function automatic void fork_events(tile_set ts, longint t);
+    if (!events_due(ts, t)) return;
     for (int which = 0; which < 4; which++) begin
       tile_hyp out[$];
       foreach (ts.h[i]) begin
@@ -358,6 +374,8 @@ module attic_ec_tb;
     ts.h = out;
   endfunction
 
+  bit compare_now;
+
   function automatic void tile_step(int p, longint t, tile_in_t in, bit out_en_next, int state_now);
     tile_set ts;
     tile_hyp keep[$];
@@ -394,11 +412,13 @@ module attic_ec_tb;
       h.train_d = state_now == ACTIVE && h.train_src;
     end
 
-    compare = !skip_compare(t + 2);
+    compare = compare_now;
     if (compare) begin
       seen_v = h_rv[(t + 2) % CB][p];
       seen_d = h_rd[(t + 2) % CB][12 * p +: 12];
       checked++;
+      if (ts.h.size() == 1 && h_rv[(t + 2) % CB][p] === (ts.h[0].rv && out_en_next)
+          && h_rd[(t + 2) % CB][12 * p +: 12] === ts.h[0].rd[11:0]) return;
       foreach (ts.h[i]) begin
         bit want_v;
         want_v = ts.h[i].rv && out_en_next;
@@ -624,6 +644,7 @@ module attic_ec_tb;
     bit rq;
     rq = h_rst[(t - 1) % CB];
     if (!rq && h_rst[(t - 2) % CB]) reset_start();
+    compare_now = !skip_compare(t + 2);
     for (int q = 0; q < 4; q++) port_step(q, t, rq);
     check_deferred(t);
     if (errors >= max_errors) begin
@@ -1208,13 +1229,38 @@ module attic_ec_tb;
     end
   endtask
 
+  // every tile its own pair of poles near one, which its echo path shares
   task automatic poles_for(int first_tile, int last_tile);
     for (int t = first_tile; t <= last_tile; t++) begin
-      set_pole(t, 0, 117965);
-      set_pole(t, 1, 128451);
+      int a0;
+      int a1;
+      a0 = setup_rng.range(111411, 121897);
+      a1 = setup_rng.range(127139, 129762);
+      chan[t].pole[0] = real'(a0) / 131072.0;
+      chan[t].pole[1] = real'(a1) / 131072.0;
+      set_pole(t, 0, a0);
+      set_pole(t, 1, a1);
     end
-    // while b is 0 a pole load leaves no trace at the pins, so the loads end before a wake
+    // the loads end before a wake, so that their timing needs no residual to place it
     wait_clk(POLE_WINDOW);
+  endtask
+
+  function automatic int signed_range(int low, int high);
+    return setup_rng.chance(50) ? -setup_rng.range(low, high) : setup_rng.range(low, high);
+  endfunction
+
+  // numerators near the echo path's tail gains and one coefficient off its tap, written to
+  // idle tiles and read back, so that training starts from a state of its own in every tile
+  task automatic seed_tiles(int first_tile, int last_tile);
+    for (int t = first_tile; t <= last_tile; t++) begin
+      int k;
+      int v;
+      k = setup_rng.below(16);
+      write_tile(t, k, int'(chan[t].head[k] * 1024.0) + signed_range(300, 3000));
+      write_tile(t, ADDR_NUM, int'(chan[t].gain[0] * 1024.0) + signed_range(200, 2000));
+      write_tile(t, ADDR_NUM + 1, int'(chan[t].gain[1] * 1024.0) + signed_range(200, 2000));
+      read_tile(t, t % 3 == 0 ? k : ADDR_NUM + t % 3 - 1, v);
+    end
   endtask
 
   // the last valid residual of port q before its stream stops, and the first after it starts
@@ -1348,6 +1394,7 @@ module attic_ec_tb;
     traffic(2, 0, 100, 100);
     traffic(3, 0, 100, 100);
     poles_for(0, 15);
+    seed_tiles(0, 15);
     wake_ports(0, 3, 1);
     wait_clk(2500);
     wake_ports(0, 3, 2);
@@ -1387,6 +1434,14 @@ module attic_ec_tb;
       write_tile(t, ADDR_NUM + rng.below(2), rng.range(-20000, 20000));
       read_tile(t, ADDR_POW0 + rng.below(4), v);
       read_tile(t, rng.below(taps), v);
+    end
+    // every tile takes a coefficient or numerator write while idle, read back at once
+    for (int t = 0; t < 16; t++) begin
+      int v;
+      int addr;
+      addr = t % 2 == 0 ? setup_rng.below(taps) : ADDR_NUM + setup_rng.below(2);
+      write_tile(t, addr, signed_range(1, 32767));
+      read_tile(t, addr, v);
     end
     window_start = clk_t + 10;
     window_end = window_start + 3000;
@@ -1761,6 +1816,30 @@ module attic_ec_tb;
       write_tile(3, k, k == tie_tap ? 128 * (2 * rng.range(-50, 50) + 1) : 256 * rng.range(-60, 60));
     write_tile(3, ADDR_NUM, 0);
     write_tile(3, ADDR_NUM + 1, 0);
+
+    // the tiles of the other ports take the same four roles on a few taps each
+    for (int t = 4; t < 16; t++) begin
+      int k;
+      int b;
+      k = setup_rng.below(taps - 2);
+      case (t % 4)
+        0: for (int j = 0; j < 3; j++) write_tile(t, k + j, 32767);
+        1: for (int j = 0; j < 3; j++) write_tile(t, k + j, -32768);
+        2: begin
+          b = signed_range(30000, 32767);
+          set_pole(t, 0, signed_range(130000, 131071));
+          set_pole(t, 1, signed_range(130000, 131071));
+          write_tile(t, ADDR_NUM, b);
+          write_tile(t, ADDR_NUM + 1, b);
+          write_tile(t, k, 20000);
+        end
+        default: begin
+          write_tile(t, k, 128 * (2 * setup_rng.range(-50, 50) + 1));
+          write_tile(t, k + 1, 256 * setup_rng.range(-60, 60));
+        end
+      endcase
+    end
+    for (int q = 1; q < 4; q++) traffic(q, 1, 100, 100);
     wait_clk(POLE_WINDOW);
     for (int p = 0; p < 4; p++) begin
       read_tile(0, ADDR_POW0 + p, v);
@@ -1768,13 +1847,15 @@ module attic_ec_tb;
     end
     read_tile(2, ADDR_POW1 + 3, v);
     set_mode(0, 3);
+    wake_ports(1, 3, 3);
     wait_state(0, ACTIVE, 40);
     wait_clk(1500);
     for (int k = 0; k < taps; k += 2) write_tile(0, k, 32767);
     write_tile(1, 0, -32768);
     write_tile(2, ADDR_NUM, -32768);
+    for (int q = 1; q < 4; q++) write_tile(4 * q + 2, ADDR_NUM + q % 2, q % 2 == 0 ? 32767 : -32768);
     wait_clk(800);
-    traffic(0, 0, 100, 100);
+    for (int q = 0; q < 4; q++) traffic(q, 0, 100, 100);
     wait_clk(800);
   endtask
 
@@ -1859,6 +1940,154 @@ module attic_ec_tb;
     wait_clk(1500);
   endtask
 
+  // the tails run: each pair takes one of three styles in each phase, with poles, tail gains,
+  // numerators and an echo head to suit it
+  //   0  levels of 1 only, poles of either sign very near one, numerators up to full scale
+  //   1  every level, poles anywhere, tails of about 100 counts rms
+  //   2  levels of one sign, poles near one, so that w runs towards its bound
+  int style[PAIRS];
+  int plan_pole[PAIRS][2];
+  int plan_numerator[PAIRS][2];
+
+  function automatic real projected(int pole);
+    return real'(pole > POLE_LIMIT ? POLE_LIMIT : (pole < -POLE_LIMIT ? -POLE_LIMIT : pole)) / 131072.0;
+  endfunction
+
+  task automatic tails_plan();
+    for (int t = 0; t < PAIRS; t++) begin
+      int pick;
+      real head_scale;
+      pick = setup_rng.below(10);
+      style[t] = pick < 6 ? 0 : (pick < 9 ? 1 : 2);
+      case (style[t])
+        0: begin
+          code_low[t] = 7;
+          code_count[t] = 2;
+          head_scale = 1.0;
+        end
+        1: begin
+          code_low[t] = 0;
+          code_count[t] = 16;
+          head_scale = 0.1;
+        end
+        default: begin
+          code_low[t] = setup_rng.chance(50) ? 8 : 0;
+          code_count[t] = 8;
+          head_scale = 0.05;
+        end
+      endcase
+      chan[t] = new(taps);
+      chan[t].noise = 1;
+      for (int k = 0; k < taps; k++)
+        chan[t].head[k] = head_scale * real'(setup_rng.range(-1000, 1000)) / 1000.0;
+      for (int s = 0; s < 2; s++) begin
+        int pole;
+        real a;
+        real gain;
+        case (style[t])
+          0: pole = signed_range(129106, 131071);
+          1: pole = setup_rng.chance(75) ? signed_range(111411, 131071) : signed_range(26214, 111410);
+          default: pole = setup_rng.range(124518, 131071);
+        endcase
+        a = projected(pole);
+        case (style[t])
+          0: gain = real'(setup_rng.range(120, 200)) * $sqrt(1.0 - a * a);
+          1: gain = real'(setup_rng.range(70, 140)) * $sqrt(1.0 - a * a) / 9.2;
+          default: gain = real'(setup_rng.range(50, 100)) * (1.0 - a) / 8.0;
+        endcase
+        if (gain > 31.0) gain = 31.0;
+        if (setup_rng.chance(50)) gain = -gain;
+        plan_pole[t][s] = pole;
+        plan_numerator[t][s] = int'(gain * 1024.0);
+        chan[t].pole[s] = a;
+        chan[t].gain[s] = real'(plan_numerator[t][s]) / 1024.0;
+        trace($sformatf("tile %0d section %0d: style %0d, pole %0d, numerator %0d", t, s, style[t], pole, plan_numerator[t][s]));
+      end
+    end
+  endtask
+
+  // numerators and one coefficient of every tile, and a read-back of one of them
+  task automatic tails_write_numerators(bit read_back);
+    for (int t = 0; t < PAIRS; t++) begin
+      int k;
+      k = setup_rng.below(taps);
+      write_tile(t, ADDR_NUM, plan_numerator[t][0]);
+      write_tile(t, ADDR_NUM + 1, plan_numerator[t][1]);
+      write_tile(t, k, int'(chan[t].head[k] * 1024.0));
+    end
+    if (read_back)
+      for (int t = 0; t < PAIRS; t++) begin
+        int v;
+        read_tile(t, ADDR_NUM + t % 2, v);
+      end
+  endtask
+
+  task automatic tails_write_poles();
+    for (int t = 0; t < PAIRS; t++) begin
+      set_pole(t, 0, plan_pole[t][0]);
+      set_pole(t, 1, plan_pole[t][1]);
+    end
+    wait_clk(POLE_WINDOW);
+  endtask
+
+  // every pole moves by a little under traffic, which scrambles the low bits of its powers;
+  // the echo path follows at once and the tile within the engine's bound
+  task automatic tails_move_poles();
+    for (int t = 0; t < PAIRS; t++)
+      for (int s = 0; s < 2; s++) begin
+        int magnitude;
+        int moved;
+        int pole;
+        // a move inside the projection would load the same powers, which no residual can place
+        magnitude = plan_pole[t][s] < 0 ? -plan_pole[t][s] : plan_pole[t][s];
+        if (magnitude > POLE_LIMIT) magnitude = POLE_LIMIT;
+        moved = magnitude + signed_range(64, 2048);
+        if (moved > POLE_LIMIT) moved = magnitude - setup_rng.range(64, 2048);
+        pole = plan_pole[t][s] < 0 ? -moved : moved;
+        plan_pole[t][s] = pole;
+        chan[t].pole[s] = projected(pole);
+        set_pole(t, s, pole);
+      end
+  endtask
+
+  // all ports drain on a quiet line while the next numerators are written, take the next poles
+  // while idle, and wake on the still quiet line: a tail state left over from before idle would
+  // then move b through sgn(w) before the traffic comes back
+  task automatic tails_next_phase(bit read_back);
+    for (int q = 0; q < 4; q++) traffic(q, 2, 100, 0);
+    wake_ports(0, 3, 0);
+    tails_plan();
+    tails_write_numerators(read_back);
+    for (int q = 0; q < 4; q++) wait_state(q, IDLE, 400);
+    tails_write_poles();
+    wake_ports(0, 3, 1);
+    wait_state(3, ACTIVE, 40);
+    wait_clk(200);
+    for (int q = 0; q < 4; q++) traffic(q, 0, 100, 100);
+  endtask
+
+  // training, then tracking while every pole moves
+  task automatic tails_run();
+    wait_clk(600);
+    wake_ports(0, 3, 2);
+    tails_move_poles();
+    wait_clk(400);
+  endtask
+
+  task automatic test_tails();
+    tails_plan();
+    tails_write_numerators(1);
+    tails_write_poles();
+    for (int q = 0; q < 4; q++) traffic(q, 0, 100, 100);
+    wake_ports(0, 3, 1);
+    wait_state(3, ACTIVE, 40);
+    tails_run();
+    for (int phase = 0; phase < 3; phase++) begin
+      tails_next_phase(phase == 0);
+      tails_run();
+    end
+  endtask
+
   task automatic run_test();
     case (test)
       "workload": test_workload();
@@ -1871,6 +2100,7 @@ module attic_ec_tb;
       "saturate": test_saturate();
       "gaps": test_gaps();
       "wake": test_wake();
+      "tails": test_tails();
       default: fail($sformatf("unknown test %s", test));
     endcase
   endtask
@@ -1881,6 +2111,7 @@ module attic_ec_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("max_errors=%d", max_errors)) max_errors = 10;
     rng = new(longint'(seed) * 7919 + 17);
+    setup_rng = new(longint'(seed) * 104729 + longint'(test.len()) * 31 + longint'(test[0]));
     for (int p = 0; p < PAIRS; p++) begin
       tile_hyp h;
       sets[p] = new;
@@ -1889,6 +2120,8 @@ module attic_ec_tb;
       chan[p] = new(20);
       chan[p].scale(0.85 + 0.02 * real'(p % 8));
       kind[p] = 2;
+      code_low[p] = 0;
+      code_count[p] = 16;
       adc_pct[p] = 100;
       tx_pct[p] = 100;
       square_sum[p] = 0.0;
