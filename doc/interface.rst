@@ -432,7 +432,9 @@ The request, address and write data are held on the ring side from the start
 of the access until the acknowledge is seen. The reply data is held on the
 `clk` side and is never reset, so it is stable whenever the acknowledge is
 high. The bridge is free once the request and the synchronized acknowledge
-are both low.
+are both low. An accepted access is carried out in the `clk` domain, and a
+read's reply is ready at its node, within 8 ring cycles of the ring cycle in
+which the node accepted it, and the bridge is free again within 8 more.
 
 Register map
 ~~~~~~~~~~~~
@@ -542,7 +544,9 @@ DRAIN is applied after it ends, and the latest request wins.
      - IDLE after 2,200 cycles
 
 WAKE lasts exactly 64 cycles and DRAIN exactly 2,200. In ACTIVE, `ctl_train`
-follows the request. The sequencer's outputs are registers that change with
+follows the request. A request for idle that is pending when WAKE ends still
+gives one ACTIVE cycle, with the freeze low, before DRAIN. A wake request
+that is pending when DRAIN ends gives one IDLE cycle before WAKE. The sequencer's outputs are registers that change with
 its state, and reset puts them at the IDLE row. The
 `ctl_` signals reach each tile through one more register at the top, so they
 are registered in the tile two cycles after the state changes. The input and
