@@ -87,3 +87,25 @@ run was made on.
      - 24 of 30 and the control bar met
      - abca6d8
      - `Mutants at the top <mutants.rst>`_
+   * - top mutants, widened bench
+     - attic_ec
+     - RTL
+     - not timed
+     -
+     -
+     -
+     -
+     - 24 of 30, control bar met
+     - e0b92cf
+     - `Mutants at the top <mutants.rst>`_
+   * - CI, clean checkout
+     - both
+     - tile placed, top synthesized
+     - as above
+     -
+     -
+     -
+     -
+     - passed in 25.8 minutes (12 cores for checks, 6 for the flow)
+     - e0b92cf
+     - `Placed tile and top <placed.rst>`_
