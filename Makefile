@@ -15,6 +15,7 @@ export TMPDIR := /tmp
 
 B := $(BUILD_DIR)
 KIT := build/kit
+PYTHON_EXE ?= /opt/eda/bin/python3
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 
 # kit views
@@ -32,13 +33,14 @@ export LIBS_TT := $(call kit_libs,$(REPAIR_VT),TT) $(MACRO_LIBS_TT)
 export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export CELL_LEFS := $(call kit_lefs,$(REPAIR_VT))
 export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+CELL_GDS := $(foreach vt,$(REPAIR_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
 
 RTL := $(shell grep -o '"rtl/[^"]*"' designs/$(LEVEL).json | tr -d '"') designs/$(LEVEL).json
 MACRO_LEFS ?=
 MACRO_VIEWS ?=
 export MACRO_LEFS
 
-.PHONY: all synth floorplan pdn scan gplace place abstract early check clean-level
+.PHONY: all synth floorplan pdn scan gplace place cts grt route final abstract early check clean-level
 all: place
 
 $(KIT)/%.lib:
@@ -67,19 +69,49 @@ $(eval $(call stage,3_pdn,$(B)/2_floorplan.odb,$(PDN_SCRIPT)))
 $(eval $(call stage,4_scan,$(B)/3_pdn.odb,scan_replace))
 $(eval $(call stage,5_gplace,$(B)/4_scan.odb,global_place,flow/scripts/$(PINS_SCRIPT).tcl flow/scripts/scan_stitch.tcl flow/scripts/flow_checks.tcl))
 $(eval $(call stage,6_place,$(B)/5_gplace.odb,detail_place))
+$(eval $(call stage,7_cts,$(B)/6_place.odb,clock_tree,$(LIBS_FF)))
+$(eval $(call stage,8_grt,$(B)/7_cts.odb,global_route,$(LIBS_FF)))
+$(eval $(call stage,9_route,$(B)/8_grt.odb,detail_route))
+$(eval $(call stage,10_final,$(B)/9_route.odb,final,$(LIBS_FF)))
 
 floorplan: $(B)/2_floorplan.odb
 pdn: $(B)/3_pdn.odb
 scan: $(B)/4_scan.odb
 gplace: $(B)/5_gplace.odb
 place: $(B)/6_place.odb
+cts: $(B)/7_cts.odb
+grt: $(B)/8_grt.odb
+route: $(B)/9_route.odb
+final: $(B)/10_final.odb $(B)/10_final.gds
 
-# views of a placed block for the level above
+# GDS from the final DEF and the cells' layouts
+# KLayout finds the LEF files relative to the DEF, so the technology file is
+# written into the build beside it.
+KLAYOUT_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+$(B)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt flow/settings/$(LEVEL).mk
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(KLAYOUT_LEFS) --reference-dir $(B) --map-files
+$(B)/10_final.gds: $(B)/10_final.odb $(B)/klayout.lyt $(MACRO_GDS)
+	klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(B)/10_final.def \
+	  -rd in_files="$(CELL_GDS) $(MACRO_GDS)" -rd seal_file="" -rd out_file=$@ \
+	  -rd tech_file=$(B)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(B)/logs/10_gds.log 2>&1 || { tail -20 $(B)/logs/10_gds.log; exit 1; }
+
+# views of the routed block for the level above
 abstract: $(B)/$(DESIGN).lef $(B)/$(DESIGN)_ss.lib $(B)/$(DESIGN)_ff.lib $(B)/$(DESIGN)_tt.lib
-$(B)/$(DESIGN).lef: $(B)/6_place.odb flow/scripts/abstract_lef.tcl
+$(B)/$(DESIGN).lef: $(B)/10_final.odb flow/scripts/abstract_lef.tcl
 	$(OPENROAD) flow/scripts/abstract_lef.tcl > $(B)/logs/abstract_lef.log 2>&1 || { tail -20 $(B)/logs/abstract_lef.log; exit 1; }
-$(B)/$(DESIGN)_%.lib: $(B)/6_place.odb flow/scripts/timing_model.tcl flow/scripts/open.tcl $(SDC) $(LIBS_SS) $(LIBS_FF) $(LIBS_TT)
+$(B)/$(DESIGN)_%.lib: $(B)/10_final.odb flow/scripts/timing_model.tcl flow/scripts/open.tcl $(SDC) $(LIBS_SS) $(LIBS_FF) $(LIBS_TT)
 	CORNER=$* $(OPENROAD) flow/scripts/timing_model.tcl > $(B)/logs/timing_model_$*.log 2>&1 || { tail -20 $(B)/logs/timing_model_$*.log; exit 1; }
+
+# sign-off's power sources at the top's bumps
+.PHONY: bumps
+bumps: signoff/attic_ec.bumps.toml
+signoff/attic_ec.bumps.toml: build/attic_ec/3_pdn.odb flow/scripts/bump_sources.tcl
+	$(MAKE) LEVEL=attic_ec bump-sources
+.PHONY: bump-sources
+bump-sources:
+	BUMP_SOURCES=signoff/attic_ec.bumps.toml $(OPENROAD) flow/scripts/bump_sources.tcl > $(B)/logs/bumps.log 2>&1 || { tail -20 $(B)/logs/bumps.log; exit 1; }
 
 # the tile's views, built by its own level
 ifneq ($(LEVEL),ec_tile)
@@ -122,7 +154,6 @@ ci:
 	$(MAKE) LEVEL=attic_ec synth early
 
 # layout picture of the placed level
-PYTHON_EXE ?= /opt/eda/bin/python3
 .PHONY: picture
 picture: $(B)/6_place.png
 $(B)/6_place.png: $(B)/6_place.odb flow/scripts/layout_picture.tcl flow/scripts/layout_picture.py | $(B)/logs

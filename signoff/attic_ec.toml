@@ -1,4 +1,4 @@
-include = "signoff/attic_ec.limits.toml"
+include = ["signoff/attic_ec.limits.toml", "signoff/attic_ec.bumps.toml"]
 design = "designs/attic_ec.json"
 
 [files]

@@ -1,4 +1,4 @@
-read_db $::env(BUILD_DIR)/6_place.odb
+read_db $::env(BUILD_DIR)/10_final.odb
 
 # Every layer that the block uses is blocked whole over it, and only the
 # pins and supply straps stand out.

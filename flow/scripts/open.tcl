@@ -1,12 +1,22 @@
 set_thread_count $::env(THREADS)
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 
-# libraries of one corner, the slow one unless the stage names another
+# libraries of one corner, the slow one unless the stage names another,
+# or of several corners where the stage lists them
 if {![info exists corner]} {
   set corner ss
 }
-foreach lib $::env(LIBS_[string toupper $corner]) {
-  read_liberty $lib
+if {[info exists corners]} {
+  define_corners {*}$corners
+  foreach name $corners {
+    foreach lib $::env(LIBS_[string toupper $name]) {
+      read_liberty -corner $name $lib
+    }
+  }
+} else {
+  foreach lib $::env(LIBS_[string toupper $corner]) {
+    read_liberty $lib
+  }
 }
 
 # design

@@ -29,6 +29,11 @@ export TAP_DISTANCE_UM = 25
 # power grid
 export PDN_SCRIPT = pdn_top
 
+# Bump pads of 16 um stand at 43.2 um in rows 43.2 um apart, VDD and VSS
+# alternating, and feed the M9 straps below them.
+export BUMP_PITCH_UM = 43.2
+export BUMP_PAD_UM = 16
+
 # scan
 export SCAN_CHAINS = 8:clk 9:ring_clk
 export SCAN_SYNC_FIRST = *_sync.stage1_q_reg
@@ -37,7 +42,17 @@ export SCAN_SYNC_FIRST = *_sync.stage1_q_reg
 export PLACE_DENSITY = 0.60
 export SETUP_MARGIN_PS = 0
 
+# clock tree
+export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
+export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER_UM = 30
+export HOLD_MARGIN_PS = 10
+
 # routing
+export ROUTING_ADJUSTMENT = M2 0.5 M3 0.4 M4 0.3 M5 0.2 M6 0.15 M7 0.15
+export FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+MACRO_GDS = build/ec_tile/10_final.gds
 export MIN_ROUTING_LAYER = M2
 export MIN_CLOCK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7

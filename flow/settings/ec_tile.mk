@@ -38,7 +38,18 @@ export SCAN_CHAINS = 0:clk 1:clk 2:clk 3:clk
 export PLACE_DENSITY = 0.68
 export SETUP_MARGIN_PS = 0
 
+# clock tree
+# Clock buffers take the flops' LVT. Hold is repaired to a margin, since
+# hold inside a tile reads a few ps worse in flat timing than alone.
+export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
+export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER_UM = 30
+export HOLD_MARGIN_PS = 15
+
 # routing
+export ROUTING_ADJUSTMENT = M2 0.5 M3 0.4 M4 0.3 M5 0.2
+export FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 export MIN_ROUTING_LAYER = M2
 export MIN_CLOCK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M5
