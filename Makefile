@@ -160,3 +160,7 @@ $(B)/6_place.png: $(B)/6_place.odb flow/scripts/layout_picture.tcl flow/scripts/
 	PICTURE_INPUT=$(B)/6_place.odb PICTURE_TEXT=$(B)/6_place.layout.txt \
 	  $(OPENROAD) flow/scripts/layout_picture.tcl > $(B)/logs/layout_picture.log 2>&1 || { tail -20 $(B)/logs/layout_picture.log; exit 1; }
 	$(PYTHON_EXE) flow/scripts/layout_picture.py $(B)/6_place.layout.txt $@
+
+# the project's own checks of the targets that sign-off does not measure
+include flow/checks/targets.mk
+include flow/checks/reset_x.mk

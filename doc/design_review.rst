@@ -34,9 +34,10 @@ say tile.
      - high
      - The registered reset forces every gate enable open. The minimum
        reset length covers the registers, the gates and the handshake.
-     - ``test=resets`` from random start states; tile vectors ``reset``.
-       The four-state reset run (w, b, coefficients and every valid known
-       after reset) is not written yet
+     - ``test=resets`` from random start states; tile vectors ``reset``;
+       the four-state reset run (``make reset-x``) of the tile and the top:
+       every clock gate open in the last reset cycle, and w, b, the
+       coefficients, every valid and every output known after reset
    * - R3
      - Back-to-back pole writes through a four-cycle handshake were applied
        one in four with no sign of loss, and a node took a write while the

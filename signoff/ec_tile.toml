@@ -30,3 +30,10 @@ input_ns = [0.0, 0.625]
 output_ns = [0.0, 0.625]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+# The register bus carries the ring's 18-bit data field to every tile, and
+# the tile's own registers are 16 bits wide.
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[16]", "cfg_wdata[17]"]
+reason = "the tile's registers take cfg_wdata[15:0]; the two upper bits of the ring's data field serve only the top's pole registers"

@@ -1,5 +1,6 @@
 # LEVEL names the level. CHECK_ODB and CHECK_SETTINGS may replace the
-# build's placed database and the level's settings.
+# build's placed database and the level's settings, and CHECK_START_ODB the
+# scan stage that gives the tile's starting utilization.
 
 set passed 0
 set failed 0
@@ -194,13 +195,34 @@ foreach bterm [$block getBTerms] {
   }
 }
 expect {[llength $high_pins] == 0} "signal pins lie on $wanted_layer or below ([llength $high_pins] above)"
+
+# routed segments of a net as layer and box, vias left out
+set wire_paths [odb::dbWirePathItr]
+set wire_path [odb::dbWirePath]
+set wire_path_shape [odb::dbWirePathShape]
+proc wire_segments {net} {
+  set segments {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $segments
+  }
+  $::wire_paths begin $wire
+  while {[$::wire_paths getNextPath $::wire_path]} {
+    while {[$::wire_paths getNextShape $::wire_path_shape]} {
+      set shape [$::wire_path_shape cget -shape]
+      if {![$shape isVia]} {
+        lappend segments [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  return $segments
+}
+
 set high_wires 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $max_level} {
+  foreach segment [wire_segments $net] {
+    if {[[lindex $segment 0] getRoutingLevel] > $max_level} {
       incr high_wires
     }
   }
@@ -314,14 +336,33 @@ if {$level eq "ec_tile"} {
   set core_height [expr {[um [$core dy]]}]
   expect {abs($core_width - $core_height) < 0.3} "core is square ([format %.2f $core_width] x [format %.2f $core_height] um)"
 
-  set cell_area 0.0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master getType] eq "CORE_WELLTAP"} continue
-    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  # Taps, fillers and decaps are left out, as the core was sized without them.
+  proc cell_area {block} {
+    set area 0.0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master getType] in {CORE_WELLTAP CORE_SPACER} || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+      set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+    return $area
   }
-  set placed [expr {$cell_area / ($core_width * $core_height)}]
-  expect {$placed >= 0.55 && $placed <= 0.70} "placed utilization [format %.1f [expr {100 * $placed}]]% lies within 55 to 70%"
+
+  # The starting figure is measured on the scan stage, the netlist that the
+  # core was sized for, before placement adds buffers.
+  set start_file [expr {[info exists ::env(CHECK_START_ODB)] ? $::env(CHECK_START_ODB) : "build/$level/4_scan.odb"}]
+  if {![file readable $start_file]} {
+    fail "starting utilization: input $start_file is missing"
+  } else {
+    set start_db [odb::dbDatabase_create]
+    odb::read_db $start_db $start_file
+    set start_block [[$start_db getChip] getBlock]
+    set start_core [$start_block getCoreArea]
+    set start [expr {[cell_area $start_block] / ([um [$start_core dx]] * [um [$start_core dy]])}]
+    expect {$start >= 0.59 && $start <= 0.60} "starting utilization [format %.1f [expr {100 * $start}]]% on $start_file is 60%, limit 59 to 60%"
+  }
+
+  set placed [expr {[cell_area $block] / ($core_width * $core_height)}]
+  expect {$placed >= 0.55 && $placed <= 0.70} "utilization [format %.1f [expr {100 * $placed}]]% on $odb_file lies within 55 to 70%"
 
   set sides {PINS_SOUTH south PINS_NORTH north PINS_EAST east PINS_WEST west}
   set wanted_sides {PINS_SOUTH {adc_*} PINS_NORTH {tx_*} PINS_EAST {res_*} PINS_WEST {clk rst_n ctl_* cfg_* sts_* pole_* scan_*}}
@@ -433,6 +474,32 @@ if {$level eq "attic_ec"} {
       }
     }
     expect {[llength $inside] == 0} "no cell lies in the keep-out ([join [lrange $inside 0 4] {, }])"
+
+    # routed and special wires on M1 to M5 that enter the keep-out
+    proc in_keepout {x0 y0 x1 y1} {
+      set box $::keepout
+      expr {$x0 < [$box xMax] && [$box xMin] < $x1 && $y0 < [$box yMax] && [$box yMin] < $y1}
+    }
+    set entering {}
+    set m5_level [[$tech findLayer M5] getRoutingLevel]
+    foreach net [$block getNets] {
+      set segments [wire_segments $net]
+      foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+          if {![$sbox isVia]} {
+            lappend segments [list [$sbox getTechLayer] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+          }
+        }
+      }
+      foreach segment $segments {
+        lassign $segment layer x0 y0 x1 y1
+        if {[$layer getRoutingLevel] <= $m5_level && [in_keepout $x0 $y0 $x1 $y1]} {
+          lappend entering "[$net getName] on [$layer getName]"
+        }
+      }
+    }
+    set entering [lsort -unique $entering]
+    expect {[llength $entering] == 0} "no wire on M1 to M5 enters the keep-out ([llength $entering] nets and layers: [join [lrange $entering 0 4] {, }])"
     set south_gap [um [expr {[$keepout yMin] - [$die yMin]}]]
     expect {$south_gap < 30.0} "the keep-out lies near the south edge ([format %.1f $south_gap] um above it)"
     if {[llength $tiles]} {
