@@ -1,70 +1,131 @@
 Mutants at the top
 ==================
 
-``signoff run signoff/attic_ec.toml --only mutants -j 4`` was first run at
-commit 86ea74a. The run with no mutant on failed on the RTL as Yosys reads
-it:
-
-.. code-block:: text
-
-   error run: with no mutant on, run test=workload of attic_ec_tb does not pass
-   on the RTL as Yosys reads it: BENCH FAIL pair 4 at res_ pins in cycle 3018
-   (t=3772.500 ns): res_valid/res_data expected 1/0ec seen 0/000
-
-The MODE request fields were written by a variable part-select on the left
-of an assignment. Yosys writes that out as a select of the write data at a
-negative offset, which Verilator takes as out of range, so writes to
-MODE[1] to MODE[3] were lost and ports 1 to 3 never woke. Verilator's own
-reading of the RTL passed every run. The fields are now written by constant
-index in a generate loop.
-
-The second run, at commit abca6d8, took 29.6 minutes:
-
-.. code-block:: text
-
-   OPEN  mutants      1 of 2 items passed, 1770 s
-         fail all: 80 % (at least 85), 24 of 30 caught (1 others proved
-         equivalent, 2 set aside)
+The top's draw is 30 mutants over all modules and 20 more in control logic,
+against bars of 26 and 14. It now catches 28 of 30 and 19 of 20, and the
+three survivors cannot be reached from the top's ports.
 
 .. list-table::
    :header-rows: 1
 
-   * - draw
-     - caught
-     - bar
-   * - all modules
+   * - run
+     - bench
+     - all modules
+     - control logic
+   * - ``make ci`` at e0b92cf
+     - widened, every tile with its own poles
      - 24 of 30
-     - 26
-   * - control logic
-     - passed
-     - 14 of 20
+     - bar met
+   * - ``--only design,bench,mutants -j 8`` at eb02d84, 2026-12-23
+     - coefficients driven to their limits, larger tails
+     - 26 of 30
+     - 19 of 20
+   * - ``--only design,bench,mutants -j 4`` at cdc1ca6, 2026-12-23
+     - edges and settling phases in run ``tails``
+     - 28 of 30
+     - 19 of 20
 
-The six survivors of the first draw and the two of the control draw all lie
-in tiles, spread over pairs 1, 2, 9, 12 and 15: carry-save bits of the tail
-recursion, a tail rounding register not cleared on wake, the FIR sum's clear
-value, the tail state's saturation, and the coefficient bank's enable. The
-top bench then exercised tail sections with rich poles and numerators on a
-few tiles only.
-
-The bench was then widened (run ``tails``): every tile gets its own poles
-in both sections, numerators and coefficients, writes reach idle and frozen
-tiles, and the first cycles after each wake are compared. In ``make ci`` at
-commit e0b92cf (18.6 minutes for this check, 12 cores) the draw still
-caught 24 of 30:
+Both later runs were made with ``signoff run signoff/attic_ec.toml``. The
+last one reports:
 
 .. code-block:: text
 
-   OPEN  mutants      1 of 2 items passed, 1117 s
-         fail all: 80 % (at least 85), 24 of 30 caught (2 others proved
-         equivalent, 2 set aside)
+   all      93.333 % (at least 85), 28 of 30 caught (2 others proved
+            equivalent, 2 set aside)
+   control  95 % (at least 70), 19 of 20 caught (8 others proved
+            equivalent, 6 set aside)
 
-The survivors are single carry-save bits of the FIR and tail trees in tiles
-1, 3, 9 and 12, the FIR sum's clear value in tile 2, the tail state's top
-bit in its saturation in tile 1, and, in the control draw, the reset term of
-the coefficient bank's enable in tile 15. Why each carry-save bit escapes
-the widened bench has not been analysed yet. Saturation of the tail state
-should not occur at the top, where every pole is projected to
-|a| <= 1 - 2^-8 and the state stays below 3,841, but no tool has proved it
-unreachable. The
-survivors stay listed in signoff/pending. The tile's own bench catches
-30 of 30 and 20 of 20 at its level.
+Its item ``pending/*`` fails only because the row ``attic_ec:mutants`` in
+signoff/pending no longer covers a failure.
+
+Earlier runs
+------------
+
+The first run, at commit 86ea74a, failed with no mutant on. The MODE request
+fields were written by a variable part-select on the left of an assignment,
+which Yosys writes out as a select at a negative offset. Verilator took that
+as out of range, so ports 1 to 3 never woke. The fields are now written by
+constant index in a generate loop. At commits abca6d8 and e0b92cf the draw
+caught 24 of 30.
+
+Driving every coefficient to its limits in run ``saturate`` and giving the
+tails in run ``tails`` heads and numerators near full scale caught the
+carry-save bits of the FIR trees. Two survivors of that run could be reached:
+
+- Mutant 27 inverts one bit of a carry in the last level of the v[n] tree of
+  tile 12, section 1. Bits 0 to 10 of that tree are always 0, so the carry row
+  always gains 4, in units of 2^-17 of the state's LSB. The state moves only
+  when its rounding lies within 4 of a step, which random traffic reaches
+  once in about 32,768 cycles.
+- Mutant 32 leaves the rounding carry of the recursion's stage 2 out of the
+  wake's clear in tile 15, section 0. When the gate closes on a tail that has
+  decayed to a small fixed point of its rounding, the carry can be 1, and w
+  then starts at one unit instead of 0. A probe of the four wakes of run
+  ``tails`` found that carry in 8 of 128 section wakes, none of them in
+  tile 15.
+
+Tests added
+-----------
+
+Run ``tails`` now opens with an edges phase. Each tile repeats a pattern of
+four positive levels, so each interleaved tail state settles at the lowest
+fixed point of its rounding. From the recursion in Attic-EC interface, Tail
+sections, the bench picks a pole that puts one state within 4 below a rounding
+step, and a value of coefficient 0 that puts the estimate of that state's
+samples at most 15 below a step of the residual's rounding. An error of a few
+units in the tail's sums then changes every fourth residual by one. With every
+STEP shift at 15 and samples above the estimate, no update is made, so the
+state stays where it was put.
+
+The first phase of the tails then uses positive levels and poles for which
+the tail pipeline holds that carry when the gate closes on the decayed tail.
+Every wake after a drain now has full-scale samples and no transmit symbols,
+so a state left at one unit moves b by up to 128 a sample, and the residuals
+show it once the traffic returns. The run grows from 60 to 70 us. The twelve
+runs took 12.4 s together in the last run.
+
+Survivors
+---------
+
+These three cannot change any port of the top:
+
+- Mutant 21 clears the FIR carry-save sum of tile 2 to 2 instead of 0. After
+  reset the datapath clock stops until a wake, whose first edge clears again,
+  so the value reaches only the estimate of the third cycle after a wake, as
+  32 in units of 2^-14 counts. Every other term of that estimate has just
+  been cleared, so the estimate is 32 and ``y * 2^14 - 32`` rounds to the
+  same residual as ``y * 2^14`` for every sample y.
+- Mutant 22 changes the value that the state of tile 1, section 1 saturates
+  to. The pole engine projects every pole to abs(a) <= 1 - 2^-8, and each
+  state uses one set of powers, so abs(w) <= (15 (2^28 + 2^11 (a + a2 + a3))
+  + 2^16) / (2^17 - a4), at most 7,864,473 LSB below 2^23. The sum never
+  leaves 24 bits, and the saturation never acts.
+- Mutant 123 holds the bank clock of tile 15 always on. The update steps are
+  loaded together with the update flag and masked by the same clock enable,
+  so they are 0 in every cycle without an update, and an extra bank edge
+  loads the register with its own value.
+
+The saturation of mutant 22 is also the only miss in coverage.
+
+Coverage
+--------
+
+``signoff run signoff/attic_ec.toml --only coverage -j 4`` at cdc1ca6 on
+2026-12-23, with the bench above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - covered
+     - bar
+   * - lines
+     - 542 of 543, 99.8 %
+     - 90 %
+   * - branches
+     - 243 of 244, 99.6 %
+     - 90 %
+
+The line and branch missed are the state's saturation in the tail section
+(the ``else`` of ``total_fits``), which the bound under mutant 22 keeps
+unreachable.

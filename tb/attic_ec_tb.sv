@@ -128,10 +128,13 @@ module attic_ec_tb;
   longint rst_td[$];
   longint compare_from = 64'h7FFF_FFFF_FFFF_FFFF;
 
-  // traffic of each pair: 0 echo, 1 random samples, 2 quiet line, 3 nothing
+  // traffic of each pair: 0 echo, 1 random samples, 2 quiet line, 3 nothing, 4 a pattern of
+  // four codes with samples from sample_low to full scale
   int kind[PAIRS];
   int code_low[PAIRS];
   int code_count[PAIRS];
+  int code_pattern[PAIRS][4];
+  int sample_low[PAIRS];
   int adc_pct[PAIRS];
   int tx_pct[PAIRS];
   echo_channel chan[PAIRS];
@@ -175,6 +178,10 @@ module attic_ec_tb;
       case (kind[p])
         0: y = chan[p].sample(rng, v, code);
         1: y = rng.range(-512, 511);
+        4: begin
+          code = 4'(code_pattern[p][t % 4]);
+          y = rng.range(sample_low[p], 511);
+        end
         default: begin
           v = 0;
           y = rng.range(-2, 2);
@@ -1857,6 +1864,19 @@ module attic_ec_tb;
     wait_clk(800);
     for (int q = 0; q < 4; q++) traffic(q, 0, 100, 100);
     wait_clk(800);
+
+    // echoes far beyond the coefficients' range, on which sign-data LMS in training drives
+    // every coefficient to one of its limits: first all negative in even pairs and of mixed
+    // signs in odd ones, then of mixed signs everywhere
+    wake_ports(0, 3, 1);
+    for (int pattern = 0; pattern < 2; pattern++) begin
+      for (int p = 0; p < PAIRS; p++) begin
+        chan[p] = new(taps);
+        for (int k = 0; k < taps; k++)
+          chan[p].head[k] = (pattern == 0 && p % 2 == 0) || setup_rng.chance(50) ? -64.0 : 64.0;
+      end
+      wait_clk(1200);
+    end
   endtask
 
   task automatic test_gaps();
@@ -1942,38 +1962,59 @@ module attic_ec_tb;
 
   // the tails run: each pair takes one of three styles in each phase, with poles, tail gains,
   // numerators and an echo head to suit it
-  //   0  levels of 1 only, poles of either sign very near one, numerators up to full scale
-  //   1  every level, poles anywhere, tails of about 100 counts rms
+  //   0  levels of 1 only, poles of either sign very near one, numerators and coefficients up
+  //      to full scale
+  //   1  every level, poles anywhere
   //   2  levels of one sign, poles near one, so that w runs towards its bound
+  // The tails stay near 100 counts rms each, so that the estimate rarely saturates and every
+  // pole move shows in the residuals within a few samples.
   int style[PAIRS];
   int plan_pole[PAIRS][2];
   int plan_numerator[PAIRS][2];
+  bit settled[PAIRS];
+
+  // On a quiet line a positive tail decays onto the largest fixed point of its rounding,
+  // floor(2^16 / (2^17 - a4)). With these poles the tail pipeline then holds a carry out of
+  // the dropped fraction bits when the datapath gate closes, which the wake must clear. The
+  // ranges come from evaluating the section's carry-save rows at that fixed point.
+  localparam int SETTLE_RANGES = 9;
+  int settle_low[SETTLE_RANGES] = '{125232, 127665, 128252, 128667, 129213, 129403, 129557, 129685, 129794};
+  int settle_high[SETTLE_RANGES] = '{125329, 127747, 128296, 128704, 129241, 129507, 129640, 129739, 129871};
+
+  function automatic int settle_pole();
+    int r;
+    r = setup_rng.below(SETTLE_RANGES);
+    return setup_rng.range(settle_low[r], settle_high[r]);
+  endfunction
 
   function automatic real projected(int pole);
     return real'(pole > POLE_LIMIT ? POLE_LIMIT : (pole < -POLE_LIMIT ? -POLE_LIMIT : pole)) / 131072.0;
   endfunction
 
-  task automatic tails_plan();
+  // settle: style 2 with positive levels and settling poles everywhere; after a settling phase
+  // every pole keeps a4 >= 1/2, so that one unit of w left by the wake stays on the quiet line
+  task automatic tails_plan(bit settle, bit after_settle);
     for (int t = 0; t < PAIRS; t++) begin
       int pick;
       real head_scale;
       pick = setup_rng.below(10);
-      style[t] = pick < 6 ? 0 : (pick < 9 ? 1 : 2);
+      style[t] = settle ? 2 : (pick < 6 ? 0 : (pick < 9 ? 1 : 2));
+      settled[t] = settle;
       case (style[t])
         0: begin
           code_low[t] = 7;
           code_count[t] = 2;
-          head_scale = 1.0;
+          head_scale = 16.0;
         end
         1: begin
           code_low[t] = 0;
           code_count[t] = 16;
-          head_scale = 0.1;
+          head_scale = 3.0;
         end
         default: begin
-          code_low[t] = setup_rng.chance(50) ? 8 : 0;
+          code_low[t] = setup_rng.chance(50) || settle ? 8 : 0;
           code_count[t] = 8;
-          head_scale = 0.05;
+          head_scale = 1.5;
         end
       endcase
       chan[t] = new(taps);
@@ -1985,13 +2026,13 @@ module attic_ec_tb;
         real a;
         real gain;
         case (style[t])
-          0: pole = signed_range(129106, 131071);
-          1: pole = setup_rng.chance(75) ? signed_range(111411, 131071) : signed_range(26214, 111410);
-          default: pole = setup_rng.range(124518, 131071);
+          0: pole = signed_range(129106, POLE_LIMIT);
+          1: pole = setup_rng.chance(75) || after_settle ? signed_range(111411, 131071) : signed_range(26214, 111410);
+          default: pole = settle ? settle_pole() : setup_rng.range(124518, 131071);
         endcase
         a = projected(pole);
         case (style[t])
-          0: gain = real'(setup_rng.range(120, 200)) * $sqrt(1.0 - a * a);
+          0: gain = real'(setup_rng.range(60, 120)) * $sqrt(1.0 - a * a);
           1: gain = real'(setup_rng.range(70, 140)) * $sqrt(1.0 - a * a) / 9.2;
           default: gain = real'(setup_rng.range(50, 100)) * (1.0 - a) / 8.0;
         endcase
@@ -2038,25 +2079,31 @@ module attic_ec_tb;
         int magnitude;
         int moved;
         int pole;
-        // a move inside the projection would load the same powers, which no residual can place
-        magnitude = plan_pole[t][s] < 0 ? -plan_pole[t][s] : plan_pole[t][s];
-        if (magnitude > POLE_LIMIT) magnitude = POLE_LIMIT;
-        moved = magnitude + signed_range(64, 2048);
-        if (moved > POLE_LIMIT) moved = magnitude - setup_rng.range(64, 2048);
-        pole = plan_pole[t][s] < 0 ? -moved : moved;
+        if (settled[t]) begin
+          pole = settle_pole();
+          while (pole == plan_pole[t][s]) pole = settle_pole();
+        end else begin
+          // a move inside the projection would load the same powers, which no residual can place
+          magnitude = plan_pole[t][s] < 0 ? -plan_pole[t][s] : plan_pole[t][s];
+          if (magnitude > POLE_LIMIT) magnitude = POLE_LIMIT;
+          moved = magnitude + signed_range(64, 2048);
+          if (moved > POLE_LIMIT) moved = magnitude - setup_rng.range(64, 2048);
+          pole = plan_pole[t][s] < 0 ? -moved : moved;
+        end
         plan_pole[t][s] = pole;
         chan[t].pole[s] = projected(pole);
         set_pole(t, s, pole);
       end
   endtask
 
-  // all ports drain on a quiet line while the next numerators are written, take the next poles
-  // while idle, and wake on the still quiet line: a tail state left over from before idle would
-  // then move b through sgn(w) before the traffic comes back
-  task automatic tails_next_phase(bit read_back);
-    for (int q = 0; q < 4; q++) traffic(q, 2, 100, 0);
+  // all ports drain while the next numerators are written, take the next poles while idle, and
+  // wake on a line with no transmit symbols but full-scale samples: a tail state or rounding
+  // carry left over from before idle would then move b through sgn(w) before the traffic
+  // comes back
+  task automatic tails_next_phase(bit read_back, bit settle, bit after_settle);
+    for (int q = 0; q < 4; q++) traffic(q, 1, 100, 0);
     wake_ports(0, 3, 0);
-    tails_plan();
+    tails_plan(settle, after_settle);
     tails_write_numerators(read_back);
     for (int q = 0; q < 4; q++) wait_state(q, IDLE, 400);
     tails_write_poles();
@@ -2066,24 +2113,136 @@ module attic_ec_tb;
     for (int q = 0; q < 4; q++) traffic(q, 0, 100, 100);
   endtask
 
-  // training, then tracking while every pole moves
+  // training, then tracking while every pole moves twice
   task automatic tails_run();
-    wait_clk(600);
+    wait_clk(400);
     wake_ports(0, 3, 2);
+    tails_move_poles();
+    wait_clk(200);
     tails_move_poles();
     wait_clk(400);
   endtask
 
+  // The edges phase repeats a pattern of four positive levels, so each of the four interleaved
+  // tail states of a section settles at the lowest fixed point of its rounding, and the
+  // estimate repeats with them. The pole puts one state within four units below a step of the
+  // 2^17 rounding, and coefficient 0 puts the estimate of that state's samples at most 15 below
+  // a step of the residual's rounding. An error of a few units in the tail's sums then moves w
+  // by one unit and the residual by one. Samples above the estimate keep every residual
+  // positive, so that with every step shift at 15 no update is made and the state stays put.
+  int edge_coefficient[PAIRS];
+
+  function automatic longint floor_mod(longint x, longint m);
+    longint r;
+    r = x % m;
+    return r < 0 ? r + m : r;
+  endfunction
+
+  // V of the state whose u[n] is levels[k]
+  function automatic longint tail_input(powers_t pw, int levels[4], int k);
+    return (longint'(levels[k]) <<< 28) + ((longint'(pw[0]) * levels[(k + 3) % 4] + longint'(pw[1]) * levels[(k + 2) % 4]
+           + longint'(pw[2]) * levels[(k + 1) % 4]) <<< 11);
+  endfunction
+
+  task automatic edges_plan();
+    for (int t = 0; t < PAIRS; t++) begin
+      int levels[4];
+      int pole;
+      int edge_index;
+      powers_t pw;
+      longint step;
+      longint w[4];
+      longint largest;
+      longint numerator_max;
+      longint estimate[4];
+      int m;
+
+      // a pattern with a pole in 0.5 to 0.8 that puts one state at the edge, and numerators of
+      // at least 2048, so that one unit of w moves the estimate by 16 or more
+      pole = 0;
+      numerator_max = 0;
+      while (pole == 0) begin
+        int start;
+        for (int i = 0; i < 4; i++) begin
+          code_pattern[t][i] = setup_rng.range(8, 11);
+          levels[i] = 2 * code_pattern[t][i] - 15;
+        end
+        start = setup_rng.below(39322);
+        for (int i = 0; i < 39322 && pole == 0; i++) begin
+          int candidate;
+          candidate = 65536 + (start + i) % 39322;
+          pw = pole_powers(candidate);
+          step = (longint'(1) << 17) - pw[3];
+          for (int k = 0; k < 4; k++)
+            if (pole == 0 && floor_mod(tail_input(pw, levels, k) - 65536, step) >= step - 4) begin
+              pole = candidate;
+              edge_index = k;
+            end
+        end
+        if (pole != 0) begin
+          largest = 1;
+          for (int k = 0; k < 4; k++) begin
+            w[k] = (tail_input(pw, levels, k) - 65536) / step + 1;
+            if (w[k] > largest) largest = w[k];
+          end
+          numerator_max = longint'(1900000) * 128 / largest;
+          if (numerator_max > 16383) numerator_max = 16383;
+          if (numerator_max < 2048) pole = 0;
+        end
+      end
+
+      for (int s = 0; s < 2; s++) begin
+        plan_pole[t][s] = pole;
+        plan_numerator[t][s] = setup_rng.range(numerator_max > 4096 ? int'(numerator_max) / 2 : 2048, int'(numerator_max));
+      end
+      for (int k = 0; k < 4; k++)
+        estimate[k] = ((longint'(plan_numerator[t][0]) * w[k]) >>> 7) + ((longint'(plan_numerator[t][1]) * w[k]) >>> 7);
+
+      // tap 0 sees the level that u sees, TAPS cycles earlier
+      m = int'(floor_mod(2048 - estimate[edge_index], 4096)) / 16;
+      edge_coefficient[t] = 0;
+      for (int c = 0; c < 256; c++)
+        if (((levels[(edge_index + taps) % 4] * c) & 255) == m) edge_coefficient[t] = c;
+      largest = 0;
+      for (int k = 0; k < 4; k++) begin
+        estimate[k] += 16 * edge_coefficient[t] * levels[(k + taps) % 4];
+        if (estimate[k] > largest) largest = estimate[k];
+      end
+      sample_low[t] = int'(largest >>> 14) + 8;
+      trace($sformatf("tile %0d: edge pattern %0d %0d %0d %0d, pole %0d, state %0d at its edge, numerators %0d %0d, coefficient %0d",
+                      t, code_pattern[t][0], code_pattern[t][1], code_pattern[t][2], code_pattern[t][3], pole, edge_index,
+                      plan_numerator[t][0], plan_numerator[t][1], edge_coefficient[t]));
+    end
+  endtask
+
+  task automatic edges_write();
+    for (int t = 0; t < PAIRS; t++) begin
+      write_tile(t, ADDR_STEP, 'hFFFF);
+      write_tile(t, ADDR_NUM, plan_numerator[t][0]);
+      write_tile(t, ADDR_NUM + 1, plan_numerator[t][1]);
+      write_tile(t, 0, edge_coefficient[t]);
+      set_pole(t, 0, plan_pole[t][0]);
+      set_pole(t, 1, plan_pole[t][1]);
+    end
+    wait_clk(POLE_WINDOW);
+  endtask
+
   task automatic test_tails();
-    tails_plan();
-    tails_write_numerators(1);
-    tails_write_poles();
-    for (int q = 0; q < 4; q++) traffic(q, 0, 100, 100);
-    wake_ports(0, 3, 1);
+    edges_plan();
+    edges_write();
+    for (int q = 0; q < 4; q++) traffic(q, 4, 100, 100);
+    wake_ports(0, 3, 2);
     wait_state(3, ACTIVE, 40);
+    wait_clk(600);
+
+    // the settling phase, whose drain leaves the carry, then phases of every style
+    for (int q = 0; q < 4; q++) traffic(q, 1, 100, 0);
+    wake_ports(0, 3, 0);
+    for (int t = 0; t < PAIRS; t++) write_tile(t, ADDR_STEP, STEP_RESET);
+    tails_next_phase(1, 1, 0);
     tails_run();
     for (int phase = 0; phase < 3; phase++) begin
-      tails_next_phase(phase == 0);
+      tails_next_phase(0, 0, phase == 0);
       tails_run();
     end
   endtask
