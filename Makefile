@@ -9,7 +9,8 @@ include flow/settings/$(LEVEL).mk
 export THREADS
 export FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
-export BUILD_DIR := build/$(LEVEL)
+BUILD_DIR ?= build/$(LEVEL)
+export BUILD_DIR
 export SDC := flow/constraints/$(LEVEL).sdc
 export TMPDIR := /tmp
 
@@ -147,20 +148,27 @@ top:
 	$(MAKE) LEVEL=attic_ec place
 
 ci:
-	$(SIGNOFF) signoff/ec_tile.toml --only lock,design,bench,mutants
-	$(SIGNOFF) signoff/attic_ec.toml --only lock,design,bench,mutants
+	$(SIGNOFF) signoff/ec_tile.toml --only lock,design,bench,mutants,coverage --out build/signoff/ec_tile.ci
+	$(SIGNOFF) signoff/attic_ec.toml --only lock,design,bench,mutants,coverage --out build/signoff/attic_ec.ci
 	python3 -m pytest -q model
+	$(MAKE) reset-x reset-x-negative
 	$(MAKE) LEVEL=ec_tile place early check check-negative
 	$(MAKE) LEVEL=attic_ec synth early
 
 # layout picture of the placed level
 .PHONY: picture
-picture: $(B)/6_place.png
-$(B)/6_place.png: $(B)/6_place.odb flow/scripts/layout_picture.tcl flow/scripts/layout_picture.py | $(B)/logs
-	PICTURE_INPUT=$(B)/6_place.odb PICTURE_TEXT=$(B)/6_place.layout.txt \
+picture: $(B)/10_final.png
+$(B)/%.png: $(B)/%.odb flow/scripts/layout_picture.tcl flow/scripts/layout_picture.py | $(B)/logs
+	PICTURE_INPUT=$(B)/$*.odb PICTURE_TEXT=$(B)/$*.layout.txt \
 	  $(OPENROAD) flow/scripts/layout_picture.tcl > $(B)/logs/layout_picture.log 2>&1 || { tail -20 $(B)/logs/layout_picture.log; exit 1; }
-	$(PYTHON_EXE) flow/scripts/layout_picture.py $(B)/6_place.layout.txt $@
+	$(PYTHON_EXE) flow/scripts/layout_picture.py $(B)/$*.layout.txt $@
 
 # the project's own checks of the targets that sign-off does not measure
 include flow/checks/targets.mk
 include flow/checks/reset_x.mk
+
+# both levels from the RTL to GDS, their whole sign-off runs and the
+# project's own checks
+.PHONY: signoff
+signoff:
+	flow/signoff.sh

@@ -373,6 +373,11 @@ Budgets
    * - IR drop
      - 0.5% tile, 2.5% top
      - the 3% limit shared between the levels
+   * - port register skew
+     - within 62.5 ps of the mean clock arrival
+     - 5% of the period, at every corner, for the top's port registers, the
+       top's registers at tile pins and each tile's port registers (tile
+       pin arrival plus the tile's own insertion)
 
 Resets
 ------

@@ -26,7 +26,6 @@ module ec_port_registers (
   wire tx_load;
   wire res_load;
   wire adc_clk;
-  wire tx_clk;
   wire res_clk;
 
   assign adc_load = adc_valid & input_enable;
@@ -61,17 +60,13 @@ module ec_port_registers (
       tile_adc_data <= adc_data;
   end
 
-  ec_clock_gate tx_gate (
-    .clk       (clk),
-    .enable    (tx_load | ~rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (tx_clk)
-  );
-
-  always @(posedge tx_clk) begin
+  // The symbol register holds through a load enable, not a clock gate. Its
+  // valid arrives with the latest budget of any pin, which leaves too little
+  // for a clock gate's setup after the tree.
+  always @(posedge clk) begin
     if (!rst_n)
       tile_tx_symbol <= 4'd0;
-    else
+    else if (tx_load)
       tile_tx_symbol <= tx_symbol;
   end
 

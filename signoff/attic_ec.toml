@@ -1,10 +1,13 @@
 include = ["signoff/attic_ec.limits.toml", "signoff/attic_ec.bumps.toml"]
 design = "designs/attic_ec.json"
 
+[vars]
+top_build = "build/attic_ec"
+
 [files]
-synth = "build/attic_ec/1_synth.v"
-odb = "build/attic_ec/10_final.odb"
-gds = "build/attic_ec/10_final.gds"
+synth = "$top_build/1_synth.v"
+odb = "$top_build/10_final.odb"
+gds = "$top_build/10_final.gds"
 
 [[mode]]
 name = "func"

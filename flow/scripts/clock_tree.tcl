@@ -22,6 +22,13 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_dont_use [get_lib_cells $::env(DONT_USE)]
+
+# port registers near their mean clock arrival
+if {[info exists ::env(PORT_SKEW_INPUTS)]} {
+  source flow/scripts/port_skew.tcl
+  detailed_placement
+}
+
 estimate_parasitics -placement
 report_clock_skew -digits 1 > $reports/7_cts_skew_before.rpt
 report_worst_slack -max -digits 1

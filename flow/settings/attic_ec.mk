@@ -49,6 +49,14 @@ export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER_UM = 30
 export HOLD_MARGIN_PS = 10
 
+# The registers of the chip's clk ports are brought within 15 ps of their
+# mean clock arrival by clock buffers ahead of the early ones, which leaves
+# the late ones within the 62.5 ps of the specification.
+export PORT_SKEW_INPUTS = adc_* tx_* rst_n
+export PORT_SKEW_OUTPUTS = res_*
+export PORT_SKEW_TOLERANCE_PS = 15
+export PORT_SKEW_BUFFER = BUFx4_ASAP7_75t_L
+
 # routing
 export ROUTING_ADJUSTMENT = M2 0.5 M3 0.4 M4 0.3 M5 0.2 M6 0.15 M7 0.15
 export FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))

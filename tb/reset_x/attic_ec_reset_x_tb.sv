@@ -241,7 +241,6 @@ module attic_ec_reset_x_tb;
         name = $sformatf("attic_ec.pair_tile[%0d]", index);
         `TOP_GATE(dut.pair_tile[index].ctl_gate)
         `TOP_GATE(dut.pair_tile[index].u_port_registers.adc_gate)
-        `TOP_GATE(dut.pair_tile[index].u_port_registers.tx_gate)
         `TOP_GATE(dut.pair_tile[index].u_port_registers.res_gate)
         name = $sformatf("attic_ec.pair_tile[%0d].u_tile", index);
         `CHECK_TILE_GATES(dut.pair_tile[index].u_tile)
