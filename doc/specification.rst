@@ -225,7 +225,10 @@ Top
    * - ec_port_registers
      - clk
      - input registers for ``adc_`` and ``tx_`` and output registers for
-       ``res_``, beside their pins
+       ``res_``, beside their pins. The ADC sample and the residual are
+       loaded through clock gates. The transmit symbol is loaded through a
+       load enable on the free clock, because `tx_valid` has the latest
+       budget of any pin and leaves no room for a gate's setup time.
    * - ec_mode_sequencer
      - clk
      - one per port; IDLE, WAKE, ACTIVE and DRAIN

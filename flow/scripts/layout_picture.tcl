@@ -25,6 +25,9 @@ proc category {inst} {
   if {[string match TAPCELL* $name] || [$master getType] eq "ENDCAP"} {
     return tap
   }
+  if {[regexp {^(FILLER|DECAP)} $name]} {
+    return fill
+  }
   if {[regexp {^(BUF|INV|HB)} $name]} {
     return buffer
   }
@@ -54,7 +57,11 @@ if {[llength $rows_x1]} {
 }
 
 # instances
+# Fill is left out of the picture.
 foreach inst [$block getInsts] {
+  if {[category $inst] eq "fill"} {
+    continue
+  }
   puts $out "inst [category $inst] [$inst getName] [box_um [$inst getBBox]]"
   set halo [$inst getHalo]
   if {$halo ne "NULL"} {
