@@ -73,7 +73,8 @@ $(eval $(call stage,6_place,$(B)/5_gplace.odb,detail_place))
 $(eval $(call stage,7_cts,$(B)/6_place.odb,clock_tree,$(LIBS_FF)))
 $(eval $(call stage,8_grt,$(B)/7_cts.odb,global_route,$(LIBS_FF)))
 $(eval $(call stage,9_route,$(B)/8_grt.odb,detail_route))
-$(eval $(call stage,10_final,$(B)/9_route.odb,final,$(LIBS_FF)))
+$(eval $(call stage,9_eco,$(B)/9_route.odb,eco,$(LIBS_FF)))
+$(eval $(call stage,10_final,$(B)/9_eco.odb,final,$(LIBS_FF)))
 
 floorplan: $(B)/2_floorplan.odb
 pdn: $(B)/3_pdn.odb

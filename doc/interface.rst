@@ -566,7 +566,9 @@ Resets
 ------
 
 Both resets are synchronous and active low. The top registers `rst_n` once
-and sends each tile its own registered copy, which the tile registers again.
+beside its pin and again beside each tile, and the tile registers its copy
+once more, so a tile enters and leaves reset three cycles after the pin and
+one cycle after the top's own `clk` registers.
 The `ring_clk` registers take `ring_rst_n` directly, so the ring stops in the
 first ring cycle of its reset and takes frames in the first ring cycle after
 it.
@@ -588,7 +590,7 @@ it.
      - each its own minimum, overlapping or not
      - everything above
 
-The length of `rst_n` covers its two registers into the tiles, the clock
+The length of `rst_n` covers its three registers into the tiles, the clock
 gates, which every reset forces open, and the handshake: the reset flag
 reaches the ring side through a two-flop synchronizer, the ring side drops a
 request in flight, and that drop reaches the `clk` side, in about 54 ns.

@@ -387,7 +387,7 @@ Resets
 
 Both resets are synchronous and active low, and each has a minimum length
 given in *Attic-EC interface*, Resets. The minimum of `rst_n`, 64 cycles,
-covers its two registers into the tile, the clock gates, which every reset
+covers its three registers into the tile, the clock gates, which every reset
 forces open, and the bridge handshake, which needs the reset flag to reach
 the ring side through two synchronizer flops (up to 30 ns), the ring side to
 drop a request in flight (10 ns) and that drop to reach the `clk` side

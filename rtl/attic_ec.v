@@ -244,10 +244,13 @@ module attic_ec (
       reg         ctl_freeze_q;
       reg         ctl_train_q;
 
-      // the reset and control copies are kept apart, one beside each tile
+      // The reset and control copies are kept apart, one beside each tile.
+      // The reset copy is taken from the top's reset register beside the pin,
+      // since the pin alone cannot reach sixteen tiles across the die within
+      // its budget.
       (* keep *)
       always @(posedge clk) begin
-        tile_reset_q <= rst_n;
+        tile_reset_q <= reset_q;
       end
 
       ec_clock_gate ctl_gate (

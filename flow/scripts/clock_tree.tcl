@@ -15,6 +15,10 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER_UM)
+
+# Scattered registers on the free clock hang on long leaf wires, whose slew
+# breaks the 60 ps limit at TT: clock wires are cut to CLOCK_WIRE_UM.
+repair_clock_nets -max_wire_length $::env(CLOCK_WIRE_UM)
 detailed_placement
 
 # The constraints are read again with the tree built, so that clocks are
@@ -24,9 +28,13 @@ read_sdc $::env(SDC)
 set_dont_use [get_lib_cells $::env(DONT_USE)]
 
 # port registers near their mean clock arrival
+# The port budgets count from the port registers' mean arrival, so the
+# constraints are read again once the registers have moved.
 if {[info exists ::env(PORT_SKEW_INPUTS)]} {
   source flow/scripts/port_skew.tcl
   detailed_placement
+  read_sdc $::env(SDC)
+  set_dont_use [get_lib_cells $::env(DONT_USE)]
 }
 
 estimate_parasitics -placement

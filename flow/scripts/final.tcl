@@ -1,6 +1,6 @@
 set corners {ss ff}
 set ::clock_tree_built 1
-set stage_input $::env(BUILD_DIR)/9_route.odb
+set stage_input $::env(BUILD_DIR)/9_eco.odb
 source flow/scripts/open.tcl
 set reports $::env(BUILD_DIR)/reports
 set design $::env(DESIGN)

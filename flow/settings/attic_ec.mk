@@ -47,6 +47,7 @@ export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
 export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER_UM = 30
+export CLOCK_WIRE_UM = 50
 export HOLD_MARGIN_PS = 10
 
 # The registers of the chip's clk ports are brought within 15 ps of their
