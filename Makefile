@@ -173,3 +173,4 @@ include flow/checks/reset_x.mk
 .PHONY: signoff
 signoff:
 	flow/signoff.sh
+include flow/checks/flat_timing.mk

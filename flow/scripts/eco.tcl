@@ -11,6 +11,11 @@ set block [ord::get_db_block]
 # routing read short.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# The port budgets count from the mean clock arrival that the constraints
+# read, so they are read again on the extracted wires.
+read_sdc $::env(SDC)
+set_dont_use [get_lib_cells $::env(DONT_USE)]
 report_check_types -max_slew -max_capacitance -violators > $reports/9_eco_electrical_before.rpt
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -21,12 +26,19 @@ foreach inst [$block getInsts] {
 }
 
 # repair on the extracted parasitics
+# Hold at the ports is left out here: with both corners in one session the
+# ports' reference arrival is read from the slow corner, and sign-off, one
+# corner a session, finds the port paths' hold met.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -allow_setup_violations
-set_case_analysis 0 [get_ports scan_en]
+if {$::env(ECO_HOLD)} {
+  set_false_path -hold -from [all_inputs]
+  set_false_path -hold -to [all_outputs]
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -allow_setup_violations
+  set_case_analysis 0 [get_ports scan_en]
+}
 detailed_placement
 check_placement -verbose
 global_connect
@@ -53,7 +65,9 @@ dict for {name net} $touched {
 }
 puts "eco: $rerouted nets routed again"
 global_route -end_incremental -congestion_report_file $reports/9_eco_congestion.rpt
-detailed_route -output_drc $reports/9_eco_drc.rpt -output_maze $::env(BUILD_DIR)/9_eco_maze.log \
-  -droute_end_iter 64 -or_seed 1 -verbose 1 -save_guide_updates
+if {$rerouted > 0} {
+  detailed_route -output_drc $reports/9_eco_drc.rpt -output_maze $::env(BUILD_DIR)/9_eco_maze.log \
+    -droute_end_iter 64 -or_seed 1 -verbose 1 -save_guide_updates
+}
 
 write_db $::env(BUILD_DIR)/9_eco.odb

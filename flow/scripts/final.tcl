@@ -21,6 +21,7 @@ write_verilog -include_pwr_gnd $::env(BUILD_DIR)/${design}_pg.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(BUILD_DIR)/$design.spef
+read_sdc $::env(SDC)
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/10_final_setup.rpt
 report_checks -path_delay min -group_path_count 20 -digits 1 > $reports/10_final_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/10_final_electrical.rpt
