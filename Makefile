@@ -73,7 +73,9 @@ $(eval $(call stage,6_place,$(B)/5_gplace.odb,detail_place))
 $(eval $(call stage,7_cts,$(B)/6_place.odb,clock_tree,$(LIBS_FF)))
 $(eval $(call stage,8_grt,$(B)/7_cts.odb,global_route,$(LIBS_FF)))
 $(eval $(call stage,9_route,$(B)/8_grt.odb,detail_route))
-$(eval $(call stage,9_eco,$(B)/9_route.odb,eco,$(LIBS_FF)))
+$(B)/9_route.spef: $(B)/9_route.odb flow/scripts/extract.tcl
+	$(OPENROAD) flow/scripts/extract.tcl > $(B)/logs/9_extract.log 2>&1 || { tail -20 $(B)/logs/9_extract.log; exit 1; }
+$(eval $(call stage,9_eco,$(B)/9_route.odb $(B)/9_route.spef,eco,$(LIBS_FF)))
 $(eval $(call stage,10_final,$(B)/9_eco.odb,final,$(LIBS_FF)))
 
 floorplan: $(B)/2_floorplan.odb

@@ -9,8 +9,7 @@ set block [ord::get_db_block]
 
 # Timing and slew on the routed wires, which the estimates of global
 # routing read short.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+read_spef $::env(BUILD_DIR)/9_route.spef
 
 # The port budgets count from the mean clock arrival that the constraints
 # read, so they are read again on the extracted wires.

@@ -1,0 +1,7 @@
+# Extraction runs in a session of its own, whose database is not written,
+# since extract_parasitics drops the detailed router's patches.
+set stage_input $::env(BUILD_DIR)/9_route.odb
+source flow/scripts/open.tcl
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(BUILD_DIR)/9_route.spef
