@@ -7,6 +7,12 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 set reports $::env(BUILD_DIR)/reports
 set block [ord::get_db_block]
 
+# A level without the ECO takes its routed database as it stands.
+if {!$::env(ECO_ENABLE)} {
+  write_db $::env(BUILD_DIR)/9_eco.odb
+  exit
+}
+
 # Timing and slew on the routed wires, which the estimates of global
 # routing read short.
 read_spef $::env(BUILD_DIR)/9_route.spef

@@ -61,6 +61,9 @@ export PORT_SKEW_BUFFER = BUFx4_ASAP7_75t_L
 # routing
 # The routed-database ECO repairs slew and setup, and hold where ECO_HOLD
 # is 1. The tile meets hold at sign-off without it.
+# The top's ECO is off: after 196 hold buffers its detailed route stopped
+# with DRT-1231 (pin pole_load[6]_reg/SI without an access point).
+export ECO_ENABLE = 0
 export ECO_HOLD = 1
 export ROUTING_ADJUSTMENT = M2 0.5 M3 0.4 M4 0.3 M5 0.2 M6 0.15 M7 0.15
 export FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))

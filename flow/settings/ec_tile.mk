@@ -51,6 +51,7 @@ export HOLD_MARGIN_PS = 15
 # routing
 # The routed-database ECO repairs slew and setup, and hold where ECO_HOLD
 # is 1. The tile meets hold at sign-off without it.
+export ECO_ENABLE = 1
 export ECO_HOLD = 0
 export ROUTING_ADJUSTMENT = M2 0.5 M3 0.4 M4 0.3 M5 0.2
 export FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
