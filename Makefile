@@ -156,6 +156,7 @@ ci:
 	python3 -m pytest -q model
 	$(MAKE) reset-x reset-x-negative
 	$(MAKE) LEVEL=ec_tile place early check check-negative
+	$(MAKE) scan-shift-tile scan-shift-negative SCAN_STAGE=6_place
 	$(MAKE) LEVEL=attic_ec synth early
 
 # layout picture of the placed level
@@ -176,3 +177,4 @@ include flow/checks/reset_x.mk
 signoff:
 	flow/signoff.sh
 include flow/checks/flat_timing.mk
+include flow/checks/scan_shift.mk

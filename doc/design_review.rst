@@ -91,8 +91,11 @@ say tile.
        keep-out sits at the south end of the west logic strip in a regular
        array.
      - the floorplan check of channel widths and keep-out
-       (``make LEVEL=attic_ec check``). The scan shift simulation through
-       every chain is not written yet
+       (``make LEVEL=attic_ec check``); the scan shift simulation
+       (``make scan-shift``), in which the unknown bit shifted in on the
+       first edge after `scan_en` rises must leave each chain exactly one
+       chain length later, and which fails on a tile whose `scan_en` is
+       registered (``make scan-shift-negative``)
    * - R10
      - A wake about 100 cycles after the last symbol cleared a tail that was
        still 27 counts on the line, and adaptation then learned the error.

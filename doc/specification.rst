@@ -392,3 +392,13 @@ forces open, and the bridge handshake, which needs the reset flag to reach
 the ring side through two synchronizer flops (up to 30 ns), the ring side to
 drop a request in flight (10 ns) and that drop to reach the `clk` side
 (3.75 ns), about 54 ns in all.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 31f1f01, after the first full pass of both
+levels to GDS and sign-off. The two changes that pass called for were the
+transmit symbol register's load enable and the tiles' reset copies taken
+from the top's reset register, each named with its report line in its
+commit message. A later change to the RTL needs a reason from a report, a
+review or a failing test, named in its commit message.

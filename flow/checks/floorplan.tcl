@@ -126,9 +126,11 @@ proc clock_source {net} {
 
 # next scan input after a net, or the chain's end, through port and repair
 # buffers
+# Hold repair on the top's shift paths strings more than eight buffers
+# between two flops, so the search goes 32 deep.
 proc chain_next {net end_net} {
   set frontier [list $net]
-  for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
+  for {set depth 0} {$depth < 32 && [llength $frontier]} {incr depth} {
     set next_frontier {}
     foreach current $frontier {
       if {$current eq $end_net} {

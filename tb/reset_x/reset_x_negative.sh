@@ -30,7 +30,8 @@ expect_failure gate \
   "1 of 10 clock gates not open" \
   "not open: ec_tile.bank_gate (enable 0)" \
   "unknown: ec_tile.tail1.numerator_q" \
-  "RESET-X FAIL attic_ec (together): 16 of 283 clock gates not open" \
+  "RESET-X FAIL attic_ec (together):" \
+  "16 of 283 clock gates not open" \
   "not open: attic_ec.pair_tile[15].u_tile.bank_gate (enable 0)"
 
 expect_failure register \
