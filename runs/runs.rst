@@ -1,11 +1,11 @@
 Runs
 ====
 
-Each row is a run that decided something. Slack is setup at SS with ideal
-clocks, 5% OCV and the locked uncertainty, hold likewise before any clock
-tree. Overflow and DRC need global and detailed routing, which no run has
-reached yet, so those columns read "not run". Commits name the tree that the
-run was made on.
+Each row is a run that decided something. Slack is setup at SS with 5% OCV
+and the locked uncertainty, with ideal clocks up to placement and
+propagated, extracted clocks after routing, where the hold column names its
+corner. TNS is in ps. DRC counts the router's checker unless the row says
+the deck. Commits name the tree that the run was made on.
 
 .. list-table::
    :header-rows: 1
@@ -109,3 +109,36 @@ run was made on.
      - passed in 25.8 minutes (12 cores for checks, 6 for the flow)
      - e0b92cf
      - `Placed tile and top <placed.rst>`_
+   * - tile to GDS, whole sign-off
+     - ec_tile
+     - GDS, sign-off
+     - +155.6 (SS, extracted)
+     - 0
+     - +6.7 (FF)
+     - 0
+     - 0
+     - 3,497.4 um2 of cells, 61.7%
+     - 4228c3d
+     - `Tile to GDS and its first whole sign-off run <ec_tile_signoff.rst>`_
+   * - top, first pass
+     - attic_ec
+     - GDS, sign-off without DRC
+     - -106.4 (SS)
+     - not read
+     - -23.5 (FF)
+     - 0
+     - 0 router violations, DRC not run
+     - 402.624 x 365.040 um die, 68%
+     - cdc1ca6, RTL 3eaee94
+     - `First pass of the top to GDS <attic_ec_first_pass.rst>`_
+   * - top, second pass
+     - attic_ec
+     - GDS, whole sign-off
+     - -5.2 (SS)
+     - -7.2
+     - -14.1 (FF)
+     - 0
+     - 0 router violations
+     - 402.624 x 365.040 um die, 68%
+     - RTL 31f1f01, final stage e27a338
+     - `Second pass of the top and its whole sign-off run <attic_ec_signoff.rst>`_

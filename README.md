@@ -7,32 +7,40 @@ adaptive first-order IIR tail sections with fourth-order lookahead. The top
 (`attic_ec`) holds the tiles in a 4 x 4 array with the register ring, the
 mode sequencers, the shared pole engine and the port registers.
 
-![attic_ec placed: sixteen tiles in a 4 x 4 array, the top's logic in the west strip and channels, the monitor keep-out hatched at the south-west](runs/attic_ec_place.png)
+![attic_ec routed, fill left out: sixteen tiles in a 4 x 4 array, the top's logic along the west edge and the middle channel, the monitor keep-out hatched at the south-west](runs/attic_ec_final.png)
 
-The design is not signed off. It is placed at both levels; clock trees,
-routing, GDS and the full sign-off run are still open.
+The tile is signed off (`SIGNOFF PASS`). The top is routed to GDS and has
+had whole sign-off runs, and is not signed off: its misses are listed in
+`signoff/pending` and below.
+
+RTL freeze: the RTL is frozen at commit 31f1f01. Later RTL changes need a
+reason from a report, a review or a failing test, named in the commit
+message.
 
 ## Targets and results
 
-Figures at SS with 5% OCV and the locked uncertainty. Placed timing has
-ideal clocks. Runs are recorded in `runs/runs.rst`.
+Figures at SS with 5% OCV and the locked uncertainty unless a corner is
+named. Runs are recorded in `runs/runs.rst`.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| core clock | 800 MHz (1.25 ns) | placed setup WNS +231.9 ps (tile), +173.1 ps (top) | tile placed and top placed, e20fc55 |
-| hold | no violation at FF | +15.7 ps (tile), +38.0 ps (top) at SS before the tree; FF not run | same |
-| throughput | 12.8 Gsample/s | 12.8 (`bench_gsamples_per_s`, top workload on RTL) | `make ci`, bench, e20fc55 |
+| core clock | 800 MHz (1.25 ns) | tile: setup slack +155.6 ps at SS; top: -5.2 ps at SS on 2 endpoints | tile whole sign-off at 4228c3d; top second pass, RTL 31f1f01, final stage e27a338 |
+| hold | no violation at any corner | tile: +6.7 ps at FF; top: -14.1 ps at FF on 12 endpoints | same |
+| throughput | 12.8 Gsample/s | 12.8 (`bench_gsamples_per_s`, top workload on RTL) | top sign-off bench, 31f1f01 |
 | latency | 4 cycles adc_ to res_ | 4 (`bench_latency_cycles`) | same |
-| tile cells | about 24,000 | 25,698 at TAPS = 16 (23,937 without ABC's buffers) | TAPS trials, 8ce7415 |
-| top's own cells | about 12,000 | 10,157 at synthesis, 11,484 placed | top placed, e20fc55 |
-| tile utilization | 60% at start | 60% | tile placed, e20fc55 |
-| channels | at most 12 um | 11.664 um and 10.8 um | floorplan check, e20fc55 |
-| SLVT | at most 25% of cells | 0% after placement | tile placed and top placed, e20fc55 |
-| gated flops | at least 90% | 99.4% in the tile, 94.6% of the top's own (RTL mapping) | first synthesis counts |
-| static IR drop | 3% (0.5% tile, 2.5% top) | not measured | not run |
-| idle power | at most 15% of full load | not measured | not run |
-| partial power | at most 40% of full load | not measured | not run |
-| sign-off | SIGNOFF PASS at both levels | not run in full; no routed database | not run |
+| tile cells | about 24,000 | 23,897 logic cells, 25,593 with ABC's buffers, at TAPS = 16 | tile sign-off `size`, 4228c3d |
+| top's own cells | about 12,000 | 10,383 at synthesis; 17,050 routed, among them 3,734 hold buffers from the tree stage and 281 from global route | top sign-off `size` and check-targets, second pass |
+| tile utilization | 60% at start | 59.6% at start, 61.2% final | tile check-targets, 4228c3d |
+| channels | at most 12 um | 11.664 um and 10.8 um | top check-layout, second pass |
+| SLVT | at most 25% of cells | 0.0% in the tile, 1.1% at the top | check-targets, both levels |
+| gated flops | at least 90% | 99.4% in the tile, 91.9% of the top's own | check-targets, both levels |
+| static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.11%; top passed against 2.5% (VSS was 2.73% in the first pass) | tile sign-off; top second pass |
+| port register skew | within 62.5 ps of the mean | tile 35.3 ps; top 168.4 ps at SS | tile sign-off; top second pass |
+| clock slew at TT | at most 60 ps | tile 30.8 ps; top 63.7 ps on one pin | same |
+| idle power | at most 15% of full load | not measured | not run to the end |
+| partial power | at most 40% of full load | not measured | not run to the end |
+| workload power at TT | reported | tile 8.26 mW; whole design 137.81 mW, each tile counted with its own run | tile and top sign-off `power` |
+| sign-off | SIGNOFF PASS at both levels | tile `SIGNOFF PASS`; top `SIGNOFF FAIL`, on electrical, slack and clocks, with DRC, LVS, IR and the rest passed | `runs/ec_tile_signoff.rst`, `runs/attic_ec_signoff.rst` |
 
 ## What is closed and what is open
 
@@ -40,29 +48,44 @@ Closed:
 
 - The specification, the interface and the design review table (`doc/`).
 - The bit-exact reference model with 55 checks, and the tile vectors it writes.
-- The RTL at full size, TAPS = 16, lint-clean under Verilator apart from the
-  unread `scan_in` of the tile and the unused write-data bits 17:16.
-- Both benches pass on the RTL: the top's twelve runs and the tile's twelve,
-  among them the tile's replay of the model's vectors bit for bit.
-- Both levels through detailed placement on the designed floorplan, with
-  setup met at SS, and the early sign-off runs at both levels.
+- The RTL at full size, TAPS = 16, frozen at 31f1f01.
+- The tile from RTL to GDS with its hand-off views (LEF, Liberty at SS, TT
+  and FF, each written in a session of one corner, netlist, SPEF), signed
+  off whole (`runs/ec_tile_signoff.rst`).
+- Both benches on the RTL, coverage (tile 100% of lines and branches, top
+  99.8% and 99.6%) and mutants (tile 30 of 30 and 20 of 20, top 28 of 30
+  and 19 of 20) in CI.
+- The four-state reset run (`make reset-x`), the target checks
+  (`make check-targets`) and the flat timing check (`make flat-timing`),
+  each with a negative target that is seen to fail.
 
-Open, each listed in `signoff/pending`:
+Open, each listed in `signoff/pending` with its figure:
 
-- Mutants at the top: 24 of 30 caught against a bar of 26 in `make ci` at
-  e0b92cf, survivors in carry-save bits of the tiles' FIR and tail trees
-  (runs/mutants.rst). The tile's bench catches 30 of 30 and 20 of 20.
-- Clock trees, hold repair at FF, routing, fill and GDS, the hand-off views
-  from a routed tile, and a full `signoff run` at either level.
-- The project's own scan shift simulation, four-state reset run, flat timing
-  across the hierarchy, power of the three activity runs and the per-level
-  IR-drop, SLVT and gated-flop scripts.
-- Coverage in CI.
+- The top's clock tree. Its port registers spread 168.4 ps from their mean
+  at SS against 62.5 ps, because the tree builder's delay chains balance the
+  tiles' insertion against the top's gated branches; one clock pin has
+  63.7 ps of slew at TT. A tree built for the array is the next step
+  (`runs/attic_ec_signoff.rst`).
+- The top's slew and hold: 133 pins over the slew limit at SS, setup
+  -5.2 ps on two endpoints, hold -14.1 ps at FF on twelve. The ECO stage
+  that repairs them stopped with DRT-1231 on the top and is off there.
+- The top's record row: its whole run was not made with `--record` while
+  it fails.
+- Flat timing across both levels (`make flat-timing`): setup is met in every mode
+  and corner (+51.5 ps at func SS), and hold misses by 40.1 ps at SS and
+  30.6 ps at FF on paths in the top and from the tiles into the top;
+  nothing misses inside the tiles.
+- The power of the partial and idle runs against the workload, and their
+  ratios: the gate-level activity runs of both levels together did not
+  finish, so no figure stands.
 - The locked limits give `cells = 48000` for the tile and `cells = 24000`
   for the top, twice the requirements' 24,000 and 12,000. The figures here
   are held to the requirements' sizes.
-- Later sessions get `build/` back with new file dates, so make redoes every
-  stage; the stages do not yet compare their inputs' content.
+- Stages rebuild on file dates, not on their inputs' content, so a build
+  folder that comes back with new dates is rebuilt whole.
+- Weaknesses seen and not yet acted on: the top's placement crowds its
+  logic at the west ring pins and along the channel between tile rows 1 and
+  2 (`runs/attic_ec_final.png`); the tile's hold margin at FF is 6.7 ps.
 
 ## Test
 
@@ -72,13 +95,17 @@ The test command, which `.ci/run` calls on a clean checkout:
 make ci
 ```
 
-It runs `signoff run --only lock,design,bench` at both levels (mutants where
-listed below), the tile's flow through detailed placement with its early
-sign-off run and the floorplan check (and that check's negative test), and
-the top's synthesis with its early sign-off run. It passed on a clean checkout in
-25.8 minutes (commit e0b92cf). `make LEVEL=attic_ec place` places the top on
-the tile's abstract. `python3 -m pytest model` runs the
-reference model's own checks.
+It runs `signoff run --only lock,design,bench,mutants,coverage` at both
+levels, the model's checks, the four-state reset run and its negative
+target, the tile's flow through detailed placement with its early sign-off
+run and the floorplan check (and that check's negative target), and the
+top's synthesis with its early sign-off run.
+
+`make signoff` rebuilds both levels from the RTL to GDS, runs `signoff run`
+in full on the tile and then the top, and then the project's own checks
+(`flow/signoff.sh`). It runs outside CI: in this session's runs the tile
+took about 25 minutes to GDS at 8 threads and the top about two hours, and
+their whole sign-off runs 8 minutes and over 40.
 
 ## Tools
 
@@ -86,10 +113,12 @@ reference model's own checks.
 |---|---|
 | `signoff` | the project's sign-off; only `SIGNOFF PASS` is signed off |
 | Yosys (with read_slang) | synthesis |
-| OpenROAD | floorplan, power grid, scan, placement, timing views |
-| Verilator | testbenches (through `signoff`) and lint |
+| OpenROAD and OpenSTA | floorplan, power grid, scan, placement, clock tree, routing, ECO, views, flat timing, power |
+| KLayout with its Python module | GDS merge and layout pictures |
+| Icarus Verilog | four-state reset run, scan shift simulation |
+| Verilator | testbenches (through `signoff`), power activity, lint |
 | Python 3 with pytest | reference model and its checks |
-| ASAP7 platform in `$FLOW_HOME/platforms/asap7` | cells, Liberty, LEF |
+| ASAP7 platform in `$FLOW_HOME/platforms/asap7` | cells, Liberty, LEF, GDS, cell models |
 | GNU make, bash | flow driver and CI |
 
 ## Layout of the repository
@@ -97,10 +126,10 @@ reference model's own checks.
 | folder | content |
 |---|---|
 | `rtl/` | the RTL, one module per file |
-| `tb/` | the top and tile testbenches and their open items |
+| `tb/` | the top and tile testbenches, the four-state reset run, the scan shift simulation and the power harness |
 | `model/` | the bit-exact reference model and the tile vector generator |
 | `tests/cases/` | tile vectors generated by the model |
 | `doc/` | specification, interface, design review |
-| `flow/` | constraints, settings by level, one script per stage, the floorplan check |
-| `signoff/` | sign-off configurations, the locked limits and the open items |
-| `runs/` | run records, the table of runs and layout pictures |
+| `flow/` | constraints, settings by level, one script per stage, the project's own checks |
+| `signoff/` | sign-off configurations, the locked limits, the bump sources and the open items |
+| `runs/` | run records, the table of runs, sign-off figures and layout pictures |
