@@ -110,3 +110,18 @@ branches) is the next step.
 The remaining slew and hold misses are what the ECO stage repairs once its
 detailed route passes the pin without an access point, by destroying that
 pin's net as well.
+
+Scan shift
+----------
+
+``make scan-shift-top SCAN_TOP_INPUT=build/attic_ec_run3/10_final.odb``,
+with the tile's scan path in all sixteen macros, passed on this layout in
+1,227 s of simulation: chains 0 to 7 hold 3,272 and 3,280 flops in turn,
+chain 8 holds 2,044 on `clk` and chain 9 holds 333 on `ring_clk`::
+
+   scan shift attic_ec: 11 passed, 0 failed
+
+The floorplan check first read chain 8 as broken after eight flops, since
+hold repair had strung more than eight buffers between two of its flops,
+further than its search went. The search now goes 32 buffers deep, and the
+check then finds all 2,044 flops.
