@@ -73,7 +73,7 @@ Sign-off
      - 168.4 ps, 55 of 467
    * - static IR drop, VSS (limit 2.5%)
      - 2.73%
-     - passed
+     - 1.10% (7.7 mV)
    * - DRC
      - not run
      - passed (the deck ran on 304 of 1,517 windows; 163,308 markers in 18 rules that stock blocks break too are not judged)

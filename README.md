@@ -34,7 +34,7 @@ named. Runs are recorded in `runs/runs.rst`.
 | channels | at most 12 um | 11.664 um and 10.8 um | top check-layout, second pass |
 | SLVT | at most 25% of cells | 0.0% in the tile, 1.1% at the top | check-targets, both levels |
 | gated flops | at least 90% | 99.4% in the tile, 91.9% of the top's own | check-targets, both levels |
-| static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.11%; top passed against 2.5% (VSS was 2.73% in the first pass) | tile sign-off; top second pass |
+| static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.11%; top 1.10% (7.7 mV; VSS was 2.73% in the first pass) | tile sign-off; top second pass |
 | port register skew | within 62.5 ps of the mean | tile 35.3 ps; top 168.4 ps at SS | tile sign-off; top second pass |
 | clock slew at TT | at most 60 ps | tile 30.8 ps; top 63.7 ps on one pin | same |
 | idle power | at most 15% of full load | not measured | not run to the end |
