@@ -178,3 +178,4 @@ signoff:
 	flow/signoff.sh
 include flow/checks/flat_timing.mk
 include flow/checks/scan_shift.mk
+include flow/checks/power.mk

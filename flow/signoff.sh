@@ -28,7 +28,7 @@ step top-targets make LEVEL=attic_ec THREADS=2 check-targets
 step reset-x make reset-x
 step scan-shift make scan-shift
 step flat-timing make flat-timing
-step power make power-ratios
+step power make power
 
 if [ ${#failed[@]} -gt 0 ]; then
   echo "failed: ${failed[*]}"

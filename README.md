@@ -37,8 +37,8 @@ named. Runs are recorded in `runs/runs.rst`.
 | static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.11%; top 1.10% (7.7 mV; VSS was 2.73% in the first pass) | tile sign-off; top second pass |
 | port register skew | within 62.5 ps of the mean | tile 35.3 ps; top 168.4 ps at SS | tile sign-off; top second pass |
 | clock slew at TT | at most 60 ps | tile 30.8 ps; top 63.7 ps on one pin | same |
-| idle power | at most 15% of full load | not measured | not run to the end |
-| partial power | at most 40% of full load | not measured | not run to the end |
+| idle power | at most 15% of full load | 8.4% at SS (9.31 of 111.00 mW), 5.9% at TT | `make power` on an intermediate routed top and tile, not the signed-off top |
+| partial power | at most 40% of full load | 31.4% at SS (34.82 mW), 29.5% at TT | same |
 | workload power at TT | reported | tile 8.26 mW; whole design 137.81 mW, each tile counted with its own run | tile and top sign-off `power` |
 | sign-off | SIGNOFF PASS at both levels | tile `SIGNOFF PASS`; top open on electrical, slack and clocks (its recorded run: 26 passed, record failed only on the pending row since removed), with DRC, LVS, IR and the rest passed | `runs/ec_tile_signoff.rst`, `runs/attic_ec_signoff.rst` |
 
@@ -73,9 +73,10 @@ Open, each listed in `signoff/pending` with its figure:
   and corner (+51.5 ps at func SS), and hold misses by 40.1 ps at SS and
   30.6 ps at FF on paths in the top and from the tiles into the top;
   nothing misses inside the tiles.
-- The power of the partial and idle runs against the workload, and their
-  ratios: the gate-level activity runs of both levels together did not
-  finish, so no figure stands.
+- The power ratios (`make power`) were measured on an intermediate routed
+  top and tile, not on the signed-off top: idle 8.4% and partial 31.4% of
+  the workload at SS. The run on the final layout is still to be made. The
+  activity has zero delay, so glitch power is left out.
 - The locked limits give `cells = 48000` for the tile and `cells = 24000`
   for the top, twice the requirements' 24,000 and 12,000. The figures here
   are held to the requirements' sizes.
