@@ -9,7 +9,10 @@ include flow/settings/$(LEVEL).mk
 export THREADS
 export FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
-BUILD_DIR ?= build/$(LEVEL)
+# The build folder of a level is build/<level>, or BUILD_DIR_<level> when that
+# is given; a plain BUILD_DIR would be inherited by a sub-make of the other
+# level and send it into this level's folder.
+BUILD_DIR := $(or $(BUILD_DIR_$(LEVEL)),build/$(LEVEL))
 export BUILD_DIR
 export SDC := flow/constraints/$(LEVEL).sdc
 export TMPDIR := /tmp

@@ -5,7 +5,7 @@ The second pass rebuilt the top from synthesis with the two RTL changes of
 the first pass (commits 4e346b7 and 31f1f01, the RTL freeze), the port
 register clock step, clock wires cut at 50 um, the M5 strap pitch halved,
 and the views of the tile that signs off whole. It was made with
-``make LEVEL=attic_ec BUILD_DIR=build/attic_ec_run3 final`` at 8 threads
+``make LEVEL=attic_ec BUILD_DIR_attic_ec=build/attic_ec_run3 final`` at 8 threads
 (synthesis to detailed routing with the scripts of commit 31f1f01, the final stage with those of e27a338, ECO off) and signed off with
 ``signoff run signoff/attic_ec.toml -D top_build=build/attic_ec_run3 -j 10``.
 
