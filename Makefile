@@ -73,8 +73,8 @@ $(eval $(call stage,3_pdn,$(B)/2_floorplan.odb,$(PDN_SCRIPT)))
 $(eval $(call stage,4_scan,$(B)/3_pdn.odb,scan_replace))
 $(eval $(call stage,5_gplace,$(B)/4_scan.odb,global_place,flow/scripts/$(PINS_SCRIPT).tcl flow/scripts/scan_stitch.tcl flow/scripts/flow_checks.tcl))
 $(eval $(call stage,6_place,$(B)/5_gplace.odb,detail_place))
-$(eval $(call stage,7_cts,$(B)/6_place.odb,clock_tree,$(LIBS_FF)))
-$(eval $(call stage,8_grt,$(B)/7_cts.odb,global_route,$(LIBS_FF)))
+$(eval $(call stage,7_cts,$(B)/6_place.odb,clock_tree,$(LIBS_FF) flow/scripts/port_skew.tcl))
+$(eval $(call stage,8_grt,$(B)/7_cts.odb,global_route,$(LIBS_FF) flow/scripts/port_skew.tcl))
 $(eval $(call stage,9_route,$(B)/8_grt.odb,detail_route))
 $(B)/9_route.spef: $(B)/9_route.odb flow/scripts/extract.tcl
 	$(OPENROAD) flow/scripts/extract.tcl > $(B)/logs/9_extract.log 2>&1 || { tail -20 $(B)/logs/9_extract.log; exit 1; }
@@ -144,6 +144,11 @@ check-negative: $(B)/6_place.odb flow/checks/floorplan.tcl flow/checks/negative.
 
 clean-level:
 	rm -rf $(B)
+
+# an OpenROAD script of one's own, in the level's environment
+.PHONY: run-tcl
+run-tcl:
+	$(OPENROAD) $(SCRIPT)
 
 # both levels
 .PHONY: tile top ci

@@ -31,17 +31,26 @@ foreach inst [$block getInsts] {
 }
 
 # repair on the extracted parasitics
-# Hold at the ports is left out here: with both corners in one session the
-# ports' reference arrival is read from the slow corner, and sign-off, one
-# corner a session, finds the port paths' hold met.
+# Hold at the ports is left out here unless ECO_PORT_HOLD is 1: the second
+# pass of the top found the port paths' hold misjudged in this session
+# (sign-off, one corner a session, found them met). With the constraints
+# read on the parasitics, as here, a session of both corners read the
+# port paths' hold at FF as one of FF alone did (tree stage of the third
+# pass).
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
+# HOLD_SETUP_GUARD = 1 keeps hold repair from breaking setup: the top's
+# port paths, whose hold buffers are 2.4 times slower at SS than at FF,
+# lost 350 ps of setup to them with the guard off.
+set hold_setup_flag [expr {[info exists ::env(HOLD_SETUP_GUARD)] && $::env(HOLD_SETUP_GUARD) ? {} : {-allow_setup_violations}}]
 if {$::env(ECO_HOLD)} {
-  set_false_path -hold -from [all_inputs]
-  set_false_path -hold -to [all_outputs]
+  if {!([info exists ::env(ECO_PORT_HOLD)] && $::env(ECO_PORT_HOLD))} {
+    set_false_path -hold -from [all_inputs]
+    set_false_path -hold -to [all_outputs]
+  }
   unset_case_analysis [get_ports scan_en]
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -allow_setup_violations
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) {*}$hold_setup_flag
   set_case_analysis 0 [get_ports scan_en]
 }
 detailed_placement
@@ -60,6 +69,60 @@ foreach inst [$block getInsts] {
       }
     }
   }
+}
+# A new or moved cell can take the access points of its neighbours' pins,
+# and the router then stops on a net that was not touched (DRT-1231 at
+# the top, on a register's SI pin beside a new hold buffer). Where
+# ECO_NEIGHBOUR_UM is set, the nets of every cell within that distance of
+# a changed one lose their wires too.
+set neighbour_um [expr {[info exists ::env(ECO_NEIGHBOUR_UM)] ? $::env(ECO_NEIGHBOUR_UM) : 0}]
+if {$neighbour_um > 0} {
+  set reach [expr {round($neighbour_um * [$block getDbUnitsPerMicron])}]
+  set bin [expr {20 * [$block getDbUnitsPerMicron]}]
+  set bins {}
+  set changed {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller]} continue
+    set box [$inst getBBox]
+    for {set bx [expr {([$box xMin] - $reach) / $bin}]} {$bx <= ([$box xMax] + $reach) / $bin} {incr bx} {
+      for {set by [expr {([$box yMin] - $reach) / $bin}]} {$by <= ([$box yMax] + $reach) / $bin} {incr by} {
+        dict lappend bins $bx,$by $inst
+      }
+    }
+    set name [$inst getName]
+    if {![info exists place($name)] || $place($name) ne [list [$inst getLocation] [$master getName]]} {
+      lappend changed $inst
+    }
+  }
+  set neighbours {}
+  foreach inst $changed {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $reach}]
+    set y0 [expr {[$box yMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    set y1 [expr {[$box yMax] + $reach}]
+    for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+      for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+        if {![dict exists $bins $bx,$by]} continue
+        foreach other [dict get $bins $bx,$by] {
+          set obox [$other getBBox]
+          if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} continue
+          dict set neighbours [$other getName] $other
+        }
+      }
+    }
+  }
+  set before [dict size $touched]
+  dict for {name inst} $neighbours {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  puts "eco: [llength $changed] changed cells, [dict size $neighbours] cells within $neighbour_um um, [expr {[dict size $touched] - $before}] of their nets added"
 }
 set rerouted 0
 dict for {name net} $touched {

@@ -15,14 +15,30 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENT) {
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $reports/8_grt_congestion.rpt -verbose
 
-# repair on global-route parasitics
 estimate_parasitics -global_routing
+
+# repair on global-route parasitics
+# The port budgets' reference register is the one nearest the mean when
+# the constraints are read, so unless SDC_ON_ESTIMATE is 0 they are read
+# again on the estimate (the tile signed off without it).
+if {![info exists ::env(SDC_ON_ESTIMATE)] || $::env(SDC_ON_ESTIMATE)} {
+  read_sdc $::env(SDC)
+  set_dont_use [get_lib_cells $::env(DONT_USE)]
+}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-repair_design
+# The routed wires of long nets read slower than global routing's, so the
+# slew is repaired with REPAIR_SLEW_MARGIN (percent) in hand.
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
+# With the constraints read on this estimate, both corners' port budgets
+# count from the right reference here, so the port paths are repaired too.
+# HOLD_SETUP_GUARD = 1 keeps hold repair from breaking setup: the top's
+# port paths, whose hold buffers are 2.4 times slower at SS than at FF,
+# lost 350 ps of setup to them with the guard off.
+set hold_setup_flag [expr {[info exists ::env(HOLD_SETUP_GUARD)] && $::env(HOLD_SETUP_GUARD) ? {} : {-allow_setup_violations}}]
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -allow_setup_violations
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) {*}$hold_setup_flag
 set_case_analysis 0 [get_ports scan_en]
 
 # cells that moved are routed again
@@ -31,6 +47,21 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/8_grt_congestion_repair.rpt
 check_placement -verbose
 global_connect
+
+# Port registers near the mean again, on global-route parasitics; each
+# round's changed nets are routed again before the next reads them. This
+# comes after the repairs, which stop on the parasitics that the rounds
+# leave (EST-0104, even after a whole new global route); the routed-database
+# ECO repairs hold on the paths that it moves, except the port paths.
+estimate_parasitics -global_routing
+if {[info exists ::env(PORT_SKEW_INPUTS)]} {
+  set ::port_skew_prefix grt_skew
+  set ::port_skew_estimate {estimate_parasitics -global_routing}
+  set ::port_skew_incremental 1
+  set ::env(PORT_SKEW_ROUNDS) $::env(PORT_SKEW_GRT_ROUNDS)
+  set ::env(PORT_SKEW_TAP_RADIUS_UM) $::env(PORT_SKEW_GRT_TAP_RADIUS_UM)
+  source flow/scripts/port_skew.tcl
+}
 
 # timing at global route, both corners
 estimate_parasitics -global_routing

@@ -50,21 +50,55 @@ export CTS_CLUSTER_DIAMETER_UM = 30
 export CLOCK_WIRE_UM = 50
 export HOLD_MARGIN_PS = 10
 
-# The registers of the chip's clk ports are brought within 15 ps of their
-# mean clock arrival by clock buffers ahead of the early ones, which leaves
-# the late ones within the 62.5 ps of the specification.
+# The registers of the chip's clk ports are brought within 20 ps of their
+# mean clock arrival of all its registers at the tree stage (port_skew.tcl): gates and registers
+# move to clock nets nearby that arrive nearer the target, and early ones
+# with no such net get a clock buffer ahead. The second pass, with buffers only,
+# left them 168.4 ps from the mean at SS at sign-off, against 62.5.
+export PORT_SKEW_CLOCK = clk
 export PORT_SKEW_INPUTS = adc_* tx_* rst_n
 export PORT_SKEW_OUTPUTS = res_*
-export PORT_SKEW_TOLERANCE_PS = 15
+export PORT_SKEW_TOLERANCE_PS = 20
 export PORT_SKEW_BUFFER = BUFx4_ASAP7_75t_L
+export PORT_SKEW_RADIUS_UM = 50
+export PORT_SKEW_GATE_RADIUS_UM = 120
+export PORT_SKEW_TAP_RADIUS_UM = 200
+export PORT_SKEW_TAP_PS = 25
+export PORT_SKEW_ROUNDS = 12
+# At global route the rounds move registers and gates and add buffers, but
+# tap no far nets (taps misjudged their wire by up to 50 ps at the tree).
+export PORT_SKEW_GRT_ROUNDS = 5
+export PORT_SKEW_GRT_TAP_RADIUS_UM = 0
+export PORT_SKEW_GATE_MOVES = 2
+export PORT_SKEW_MOVES = 3
+export PORT_SKEW_WIRE_PS_PER_UM = 0.25
+export PORT_SKEW_FANOUT = 16
+
+# Hold repair keeps setup: the port paths' hold buffers are 2.4 times
+# slower at SS than at FF, and with setup left free they cost 350 ps of
+# setup on the transmit inputs.
+export HOLD_SETUP_GUARD = 1
+
+# Long nets to the tiles (the pole coefficients, one driver to four tiles)
+# read 367 ps of slew at global route and 437 ps routed, against 320.
+export REPAIR_SLEW_MARGIN = 25
+
+# The constraints are read again on each stage's parasitic estimate, since
+# the port budgets' reference register is the one nearest the mean when
+# they are read (read before the estimate, it was 137 ps early at FF).
+export SDC_ON_ESTIMATE = 1
 
 # routing
 # The routed-database ECO repairs slew and setup, and hold where ECO_HOLD
 # is 1. The tile meets hold at sign-off without it.
-# The top's ECO is off: after 196 hold buffers its detailed route stopped
-# with DRT-1231 (pin pole_load[6]_reg/SI without an access point).
-export ECO_ENABLE = 0
+# The second pass's ECO stopped after 196 hold buffers with DRT-1231 (pin
+# pole_load[6]_reg/SI without an access point, on a net it had not
+# touched); the nets of cells within ECO_NEIGHBOUR_UM of a changed cell
+# are now routed again too.
+export ECO_ENABLE = 1
 export ECO_HOLD = 1
+export ECO_NEIGHBOUR_UM = 1.0
+export ECO_PORT_HOLD = 1
 export ROUTING_ADJUSTMENT = M2 0.5 M3 0.4 M4 0.3 M5 0.2 M6 0.15 M7 0.15
 export FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 MACRO_GDS = build/ec_tile/10_final.gds

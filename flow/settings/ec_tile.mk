@@ -47,6 +47,13 @@ export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER_UM = 30
 export CLOCK_WIRE_UM = 50
 export HOLD_MARGIN_PS = 15
+# The tile's long nets meet the slew limit without margin at global route.
+export REPAIR_SLEW_MARGIN = 0
+
+# The tile signed off with the constraints read before the global-route
+# estimate.
+export SDC_ON_ESTIMATE = 0
+export HOLD_SETUP_GUARD = 0
 
 # routing
 # The routed-database ECO repairs slew and setup, and hold where ECO_HOLD
