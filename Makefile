@@ -66,6 +66,7 @@ $(B)/1_synth.v: $(RTL) flow/scripts/synth.tcl flow/settings/$(LEVEL).mk $(SYNTH_
 define stage
 $(B)/$(1).odb: $(2) flow/scripts/$(3).tcl flow/scripts/open.tcl $(4) $(SDC) flow/settings/$(LEVEL).mk $(LIBS_SS) | $(B)/logs $(B)/reports
 	$(OPENROAD) flow/scripts/$(3).tcl > $(B)/logs/$(1).log 2>&1 || { tail -20 $(B)/logs/$(1).log; exit 1; }
+	$$(RUN_PORT_HOLD)
 endef
 
 $(eval $(call stage,2_floorplan,$(B)/1_synth.v $(MACRO_VIEWS),$(FLOORPLAN_SCRIPT),flow/scripts/$(PINS_SCRIPT).tcl))
@@ -73,7 +74,12 @@ $(eval $(call stage,3_pdn,$(B)/2_floorplan.odb,$(PDN_SCRIPT)))
 $(eval $(call stage,4_scan,$(B)/3_pdn.odb,scan_replace))
 $(eval $(call stage,5_gplace,$(B)/4_scan.odb,global_place,flow/scripts/$(PINS_SCRIPT).tcl flow/scripts/scan_stitch.tcl flow/scripts/flow_checks.tcl))
 $(eval $(call stage,6_place,$(B)/5_gplace.odb,detail_place))
-$(eval $(call stage,7_cts,$(B)/6_place.odb,clock_tree,$(LIBS_FF) flow/scripts/port_skew.tcl))
+# The tree stage runs a second session for the port paths' hold where the
+# level sets PORT_HOLD_CORNER.
+$(eval $(call stage,7_cts,$(B)/6_place.odb,clock_tree,$(LIBS_FF) flow/scripts/port_skew.tcl flow/scripts/port_hold.tcl))
+ifdef PORT_HOLD_CORNER
+$(B)/7_cts.odb: RUN_PORT_HOLD = $(OPENROAD) flow/scripts/port_hold.tcl > $(B)/logs/7_cts_port_hold.log 2>&1 || { tail -20 $(B)/logs/7_cts_port_hold.log; exit 1; }
+endif
 $(eval $(call stage,8_grt,$(B)/7_cts.odb,global_route,$(LIBS_FF) flow/scripts/port_skew.tcl))
 $(eval $(call stage,9_route,$(B)/8_grt.odb,detail_route))
 $(B)/9_route.spef: $(B)/9_route.odb flow/scripts/extract.tcl

@@ -47,22 +47,22 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
 detailed_placement
 
 # Hold is repaired with scan_en free, so that the chains' shift paths are
-# repaired with the functional ones. The port budgets' reference register
-# is the one nearest the mean when the constraints are read, so unless
-# SDC_ON_ESTIMATE is 0 they are read again on this estimate (read before
-# it, the reference was 137 ps early at FF, and hold repair padded the
-# port paths for misses that were not there).
+# repaired with the functional ones. Where PORT_HOLD_CORNER is set, the port
+# paths are left to a session of that corner alone (port_hold.tcl), which
+# reads the constraints again on its own estimate: here they were read
+# before the last estimate, and a reference register chosen so was 137 ps
+# early at FF.
 estimate_parasitics -placement
-if {![info exists ::env(SDC_ON_ESTIMATE)] || $::env(SDC_ON_ESTIMATE)} {
+unset_case_analysis [get_ports scan_en]
+if {[info exists ::env(PORT_HOLD_CORNER)]} {
+  set_false_path -hold -from [all_inputs]
+  set_false_path -hold -to [all_outputs]
+}
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -allow_setup_violations
+if {[info exists ::env(PORT_HOLD_CORNER)]} {
   read_sdc $::env(SDC)
   set_dont_use [get_lib_cells $::env(DONT_USE)]
 }
-# HOLD_SETUP_GUARD = 1 keeps hold repair from breaking setup: the top's
-# port paths, whose hold buffers are 2.4 times slower at SS than at FF,
-# lost 350 ps of setup to them with the guard off.
-set hold_setup_flag [expr {[info exists ::env(HOLD_SETUP_GUARD)] && $::env(HOLD_SETUP_GUARD) ? {} : {-allow_setup_violations}}]
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) {*}$hold_setup_flag
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose

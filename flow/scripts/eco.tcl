@@ -40,17 +40,13 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
-# HOLD_SETUP_GUARD = 1 keeps hold repair from breaking setup: the top's
-# port paths, whose hold buffers are 2.4 times slower at SS than at FF,
-# lost 350 ps of setup to them with the guard off.
-set hold_setup_flag [expr {[info exists ::env(HOLD_SETUP_GUARD)] && $::env(HOLD_SETUP_GUARD) ? {} : {-allow_setup_violations}}]
 if {$::env(ECO_HOLD)} {
   if {!([info exists ::env(ECO_PORT_HOLD)] && $::env(ECO_PORT_HOLD))} {
     set_false_path -hold -from [all_inputs]
     set_false_path -hold -to [all_outputs]
   }
   unset_case_analysis [get_ports scan_en]
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) {*}$hold_setup_flag
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -allow_setup_violations
   set_case_analysis 0 [get_ports scan_en]
 }
 detailed_placement

@@ -33,12 +33,8 @@ repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
 # With the constraints read on this estimate, both corners' port budgets
 # count from the right reference here, so the port paths are repaired too.
-# HOLD_SETUP_GUARD = 1 keeps hold repair from breaking setup: the top's
-# port paths, whose hold buffers are 2.4 times slower at SS than at FF,
-# lost 350 ps of setup to them with the guard off.
-set hold_setup_flag [expr {[info exists ::env(HOLD_SETUP_GUARD)] && $::env(HOLD_SETUP_GUARD) ? {} : {-allow_setup_violations}}]
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) {*}$hold_setup_flag
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -allow_setup_violations
 set_case_analysis 0 [get_ports scan_en]
 
 # cells that moved are routed again
@@ -58,6 +54,7 @@ if {[info exists ::env(PORT_SKEW_INPUTS)]} {
   set ::port_skew_prefix grt_skew
   set ::port_skew_estimate {estimate_parasitics -global_routing}
   set ::port_skew_incremental 1
+  set ::port_skew_undo_moves 1
   set ::env(PORT_SKEW_ROUNDS) $::env(PORT_SKEW_GRT_ROUNDS)
   set ::env(PORT_SKEW_TAP_RADIUS_UM) $::env(PORT_SKEW_GRT_TAP_RADIUS_UM)
   source flow/scripts/port_skew.tcl

@@ -56,6 +56,12 @@ if {![info exists ::port_skew_estimate]} {
 if {![info exists ::port_skew_incremental]} {
   set ::port_skew_incremental 0
 }
+# Where ::port_skew_undo_moves is 1, a move that leaves its register or gate
+# further off is undone in the next round (after global route; the tree
+# stage keeps its moves).
+if {![info exists ::port_skew_undo_moves]} {
+  set ::port_skew_undo_moves 0
+}
 
 proc port_skew_is_gate {inst} {
   string match ICG* [[$inst getMaster] getName]
@@ -288,8 +294,7 @@ set port_skew_moved 0
 set ::port_skew_taps 0
 # moves and taps so far, by instance: a gate moves PORT_SKEW_GATE_MOVES
 # times at most, a register PORT_SKEW_MOVES times, so that the rounds
-# settle; an early one that has used them still gets buffers. A move that
-# leaves its register or gate further off is undone in the next round.
+# settle; an early one that has used them still gets buffers.
 set port_skew_count {}
 set port_skew_undo {}
 # The port registers, and the gates that clock any of them (a gate need
@@ -517,7 +522,9 @@ for {set round 1} {$round <= $::env(PORT_SKEW_ROUNDS)} {incr round} {
     } else {
       set before [expr {abs([dict get $arrival $key] - $target)}]
     }
-    dict set port_skew_undo $key [list $inst $old_net $before]
+    if {$::port_skew_undo_moves} {
+      dict set port_skew_undo $key [list $inst $old_net $before]
+    }
     port_skew_move $inst $tree $name
     incr port_skew_moved
   }

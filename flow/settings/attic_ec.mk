@@ -50,11 +50,13 @@ export CTS_CLUSTER_DIAMETER_UM = 30
 export CLOCK_WIRE_UM = 50
 export HOLD_MARGIN_PS = 10
 
-# The registers of the chip's clk ports are brought within 20 ps of their
-# mean clock arrival of all its registers at the tree stage (port_skew.tcl): gates and registers
-# move to clock nets nearby that arrive nearer the target, and early ones
-# with no such net get a clock buffer ahead. The second pass, with buffers only,
-# left them 168.4 ps from the mean at SS at sign-off, against 62.5.
+# The registers of the chip's clk ports are brought toward the mean clock
+# arrival of all the clock's registers (port_skew.tcl), at the tree stage
+# and again after global route: registers and the gates ahead of them move
+# to clock nets nearby that arrive nearer the mean, late ones tap a far net
+# through a buffer, early ones get a buffer ahead. The second pass, with
+# buffers only, left them 168.4 ps from the mean at SS at sign-off, against
+# 62.5.
 export PORT_SKEW_CLOCK = clk
 export PORT_SKEW_INPUTS = adc_* tx_* rst_n
 export PORT_SKEW_OUTPUTS = res_*
@@ -74,10 +76,12 @@ export PORT_SKEW_MOVES = 3
 export PORT_SKEW_WIRE_PS_PER_UM = 0.25
 export PORT_SKEW_FANOUT = 16
 
-# Hold repair keeps setup: the port paths' hold buffers are 2.4 times
-# slower at SS than at FF, and with setup left free they cost 350 ps of
-# setup on the transmit inputs.
-export HOLD_SETUP_GUARD = 1
+# The port paths' hold is repaired at FF in a session of its own at the
+# tree stage (see clock_tree.tcl), with margin for the routed wires, and
+# with both corners at global route and in the ECO (ECO_PORT_HOLD), where
+# the constraints are read on the stage's parasitics.
+export PORT_HOLD_CORNER = ff
+export PORT_HOLD_MARGIN_PS = 20
 
 # Long nets to the tiles (the pole coefficients, one driver to four tiles)
 # read 367 ps of slew at global route and 437 ps routed, against 320.

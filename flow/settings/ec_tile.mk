@@ -53,7 +53,6 @@ export REPAIR_SLEW_MARGIN = 0
 # The tile signed off with the constraints read before the global-route
 # estimate.
 export SDC_ON_ESTIMATE = 0
-export HOLD_SETUP_GUARD = 0
 
 # routing
 # The routed-database ECO repairs slew and setup, and hold where ECO_HOLD
