@@ -98,10 +98,12 @@ export SDC_ON_ESTIMATE = 1
 # The second pass's ECO stopped after 196 hold buffers with DRT-1231 (pin
 # pole_load[6]_reg/SI without an access point, on a net it had not
 # touched); the nets of cells within ECO_NEIGHBOUR_UM of a changed cell
-# are now routed again too.
+# are now routed again too. On the second pass's routed database, 100
+# changed cells had 1,049 cells within 0.5 um, with 1,915 nets (2,370 cells
+# and 3,585 nets within 1 um).
 export ECO_ENABLE = 1
 export ECO_HOLD = 1
-export ECO_NEIGHBOUR_UM = 1.0
+export ECO_NEIGHBOUR_UM = 0.5
 export ECO_PORT_HOLD = 1
 export ROUTING_ADJUSTMENT = M2 0.5 M3 0.4 M4 0.3 M5 0.2 M6 0.15 M7 0.15
 export FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
