@@ -100,8 +100,11 @@ export SDC_ON_ESTIMATE = 1
 # touched); the nets of cells within ECO_NEIGHBOUR_UM of a changed cell
 # are now routed again too. On the second pass's routed database, 100
 # changed cells had 1,049 cells within 0.5 um, with 1,915 nets (2,370 cells
-# and 3,585 nets within 1 um).
-export ECO_ENABLE = 1
+# and 3,585 nets within 1 um). The third pass's ECO (500 changed cells,
+# 2,641 nets routed again) still stopped with DRT-1231, on
+# u_hub.pole_table[170]_reg/D, 30 minutes into its detailed route, so the
+# top's ECO is off again and the routed database is the final one.
+export ECO_ENABLE = 0
 export ECO_HOLD = 1
 export ECO_NEIGHBOUR_UM = 0.5
 export ECO_PORT_HOLD = 1
