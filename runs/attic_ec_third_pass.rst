@@ -121,3 +121,77 @@ stopped, 30 minutes in::
 The rerouted neighbours did not prevent it. The ECO is off at the top
 again (``ECO_ENABLE = 0``), and the routed database is the final one, with
 the slack and hold that detailed routing left.
+
+Sign-off
+--------
+
+``signoff run signoff/attic_ec.toml --record -j 9`` on this layout (the
+figures in ``runs/signoff.csv``) ended::
+
+   SIGNOFF OPEN attic_ec (not signed off): 26 passed; open: slack, clocks, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - second pass
+     - third pass
+   * - setup, func, SS
+     - -5.2 ps, 2 endpoints
+     - -99.5 ps, 19 endpoints (``tx_valid[15]`` to ``pair_tile[15].tile_tx_symbol[2]_reg``)
+   * - hold, worst corner
+     - -14.1 ps at FF, 12 endpoints
+     - -49.8 ps at FF, 27 endpoints (-40.6 at SS, -40.8 at TT), scan inputs of port registers
+   * - data slew at SS, pins over 320 ps
+     - 133
+     - 13 (worst ``place4041/Y`` 362.7 ps)
+   * - port registers from the mean, every corner (limit 62.5 ps)
+     - 168.4 ps at SS, 55 of 467 over
+     - passed at SS, TT and FF
+   * - clock pin slew at TT (limit 60 ps)
+     - 63.7 ps, 1 pin
+     - 256.5 ps, 38 of 2,377 pins (``pair_tile[0].u_port_registers.rst_n_reg/CLK``)
+   * - IR, DRC, LVS, routing
+     - passed
+     - passed (DRC on 304 of 1,517 windows, as before)
+   * - workload power at TT
+     - 137.81 mW
+     - 138.18 mW
+
+The port register items of ``clocks`` pass at every corner for the first
+time. What the step cost shows in the other columns: the moves and taps
+leave clock wires that no clock net repair shortens afterwards, which is
+the likely cause of the clock pin slew (not traced pin by pin here), and
+the moves after global route left hold buffers where a register moved
+earlier (setup on the transmit inputs) and hold misses where one moved
+later, which the ECO was to repair.
+
+``make check-targets`` (``check-clock``, its own measure across the tile
+boundary: registers on both sides of the tile pins, the tiles' by their
+own insertion) reads 130.5 ps from the mean of 915.5 ps over 3,428
+registers, against 62.5 (183.4 ps on the second pass), and fails.
+``make scan-shift-top`` passed on this layout: chains 0 to 7 of 3,272 and
+3,280 flops, chain 8 of 2,044, chain 9 of 333, 11 passed, 0 failed.
+
+What is left
+------------
+
+- The ECO's detailed route must get past DRT-1231; destroying the wires of
+  the pin's own net and running it again is the next thing to try, as a
+  retry inside the stage.
+- A clock net repair after the port skew rounds, for the clock pin slew.
+- The port skew rounds at global route belong before the repairs; they
+  come after them only because the repairs then stop on EST-0104.
+
+Power
+-----
+
+``make power`` on the signed-off tile and this layout (gate-level top bench
+on both routed netlists, OpenSTA with their SPEF) passed::
+
+   run          tiles (mW)     top (mW)   total (mW)  of workload   (SS)
+   workload        105.117        6.202      111.319       100.0%
+   partial          30.426        4.693       35.119        31.5%
+   idle              5.394        4.205        9.599         8.6%
+   (TT: workload 137.043 mW, partial 29.7%, idle 6.1%)
+   power check: PASS

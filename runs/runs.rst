@@ -142,3 +142,14 @@ the deck. Commits name the tree that the run was made on.
      - 402.624 x 365.040 um die, 68%
      - RTL 31f1f01, final stage e27a338
      - `Second pass of the top and its whole sign-off run <attic_ec_signoff.rst>`_
+   * - top, third pass
+     - attic_ec
+     - GDS, whole sign-off
+     - -99.5 (SS)
+     - not read
+     - -49.8 (FF)
+     - 0
+     - 0 router violations
+     - 402.624 x 365.040 um die
+     - RTL 31f1f01, flow 8654f26
+     - `Third pass of the top: port registers at the mean <attic_ec_third_pass.rst>`_
