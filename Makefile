@@ -75,10 +75,13 @@ $(eval $(call stage,4_scan,$(B)/3_pdn.odb,scan_replace))
 $(eval $(call stage,5_gplace,$(B)/4_scan.odb,global_place,flow/scripts/$(PINS_SCRIPT).tcl flow/scripts/scan_stitch.tcl flow/scripts/flow_checks.tcl))
 $(eval $(call stage,6_place,$(B)/5_gplace.odb,detail_place))
 # The tree stage runs a second session for the port paths' hold where the
-# level sets PORT_HOLD_CORNER.
+# level sets PORT_HOLD_CORNER. The setting is private to the tree stage: a
+# target's variable is otherwise inherited by its prerequisites, and the
+# stages before the tree ran the session too (ORD-0007 on a build from the
+# RTL, since 7_cts.odb did not exist yet).
 $(eval $(call stage,7_cts,$(B)/6_place.odb,clock_tree,$(LIBS_FF) flow/scripts/port_skew.tcl flow/scripts/port_hold.tcl))
 ifdef PORT_HOLD_CORNER
-$(B)/7_cts.odb: RUN_PORT_HOLD = $(OPENROAD) flow/scripts/port_hold.tcl > $(B)/logs/7_cts_port_hold.log 2>&1 || { tail -20 $(B)/logs/7_cts_port_hold.log; exit 1; }
+$(B)/7_cts.odb: private RUN_PORT_HOLD = $(OPENROAD) flow/scripts/port_hold.tcl > $(B)/logs/7_cts_port_hold.log 2>&1 || { tail -20 $(B)/logs/7_cts_port_hold.log; exit 1; }
 endif
 $(eval $(call stage,8_grt,$(B)/7_cts.odb,global_route,$(LIBS_FF) flow/scripts/port_skew.tcl))
 $(eval $(call stage,9_route,$(B)/8_grt.odb,detail_route))
