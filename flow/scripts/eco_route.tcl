@@ -28,6 +28,24 @@ if {[file exists $retry_file]} {
   set pins [split [string trim [read $f]] \n]
   close $f
 }
+# A round that changed nothing keeps its routed database as it is: routing
+# a routed tile again, with no net touched, stopped on DRT-1231 at
+# coefficients[158]_reg/D.
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+if {$unrouted == 0 && ![llength $pins]} {
+  puts "eco route: no net without wires; the routed database stands"
+  write_db $::env(BUILD_DIR)/$eco_out.odb
+  exit
+}
+puts "eco route: $unrouted nets without wires"
+
 # Where the same pin stops the route twice, every signal wire is
 # destroyed and the whole level is routed again, globally and in detail,
 # on the ECO's placement.
