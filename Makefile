@@ -95,6 +95,9 @@ $(B)/9_route.spef: $(B)/9_route.odb flow/scripts/extract.tcl
 # second round on the first one's routed and extracted database, with the
 # level's ECO2_ENV settings.
 ECO_ROUTE_RETRIES ?= 3
+# The ECO rounds' detailed routes run at ECO_ROUTE_THREADS (the level's
+# setting, else THREADS); a route repeats exactly only at the same count.
+ECO_ROUTE_THREADS ?= $(THREADS)
 ECO_ROUNDS ?= 1
 ECO_LAST := $(if $(filter 2,$(ECO_ROUNDS)),9_eco2,9_eco)
 # 1: round, 2: database it starts from, 3: settings of the round
@@ -105,7 +108,7 @@ $(B)/$(1).odb: $(B)/$(1)_place.odb flow/scripts/eco_route.tcl
 	rm -f $(B)/$(1)_retry.txt
 	for pin in $$(ECO_ROUTE_UNROUTE); do echo "$$$$pin" >> $(B)/$(1)_retry.txt; done
 	n=0; while :; do \
-	  if env ECO_OUT=$(1) $(OPENROAD) flow/scripts/eco_route.tcl > $(B)/logs/$(1)_route.log 2>&1; then break; fi; \
+	  if env ECO_OUT=$(1) THREADS=$(ECO_ROUTE_THREADS) openroad -no_init -no_splash -threads $(ECO_ROUTE_THREADS) -exit flow/scripts/eco_route.tcl > $(B)/logs/$(1)_route.log 2>&1; then break; fi; \
 	  cp $(B)/logs/$(1)_route.log $(B)/logs/$(1)_route_stop$$$$n.log; \
 	  pin=$$$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(B)/logs/$(1)_route.log | head -1); \
 	  if [ -z "$$$$pin" ] || [ $$$$n -ge $(ECO_ROUTE_RETRIES) ]; then tail -20 $(B)/logs/$(1)_route.log; exit 1; fi; \

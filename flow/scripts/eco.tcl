@@ -63,8 +63,10 @@ set clock_buffer [eco_setting ECO_CLOCK_BUFFER BUFx12_ASAP7_75t_L]
 set clock_slew [eco_setting ECO_CLOCK_SLEW_PS 0]
 set eco_clock_count 0
 set eco_clock_loads {}
+# nets whose loads changed by netlist edits, routed again
+set eco_extra_nets {}
 proc eco_pin {iterm} {
-  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  return [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 proc eco_xy {iterm} {
   lassign [$iterm getAvgXY] ok x y
@@ -72,6 +74,225 @@ proc eco_xy {iterm} {
     lassign [[$iterm getInst] getLocation] x y
   }
   return [list $x $y]
+}
+# Chains of buffers from a net's driver to its far loads: the loads further
+# than reach from the driver, in groups within group of the furthest, each
+# group reached through buffers one every step along the line from the
+# driver to the group's mean place. Returns the number of buffers.
+# A tile's pins are left out where skip_blocks is 1 (a clock net: the tile's
+# clock pin keeps its wire, since its insertion delay is the tile's).
+proc eco_chains {net reach step group_size buffer prefix counter_name skip_blocks {loads_name ""}} {
+  upvar #0 $counter_name counter
+  if {$loads_name ne ""} {
+    upvar #0 $loads_name loads_list
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set name [$net getName]
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq ""} {
+    return 0
+  }
+  lassign [eco_xy $driver] dx dy
+  set far {}
+  foreach iterm $loads {
+    if {$skip_blocks && [[[$iterm getInst] getMaster] isBlock]} continue
+    lassign [eco_xy $iterm] x y
+    set d [expr {abs($x - $dx) + abs($y - $dy)}]
+    if {$d > $reach} {
+      lappend far [list $d $iterm $x $y]
+    }
+  }
+  set far [lsort -real -decreasing -index 0 $far]
+  set inserted 0
+  while {[llength $far]} {
+    lassign [lindex $far 0] d0 i0 x0 y0
+    set group {}
+    set rest {}
+    foreach entry $far {
+      lassign $entry d iterm x y
+      if {abs($x - $x0) + abs($y - $y0) <= $group_size} {
+        lappend group $entry
+      } else {
+        lappend rest $entry
+      }
+    }
+    set far $rest
+    set cx 0.0
+    set cy 0.0
+    set pins {}
+    foreach entry $group {
+      lassign $entry d iterm x y
+      set cx [expr {$cx + $x}]
+      set cy [expr {$cy + $y}]
+      lappend pins [eco_pin $iterm]
+      if {$loads_name ne ""} {
+        lappend loads_list [eco_pin $iterm]
+      }
+    }
+    set cx [expr {$cx / [llength $group]}]
+    set cy [expr {$cy / [llength $group]}]
+    set length [expr {abs($cx - $dx) + abs($cy - $dy)}]
+    set count [expr {max(1, int(ceil($length / $step)))}]
+    # the buffer nearest the loads first, then back towards the driver
+    set load_pins $pins
+    set net_name $name
+    for {set k $count} {$k >= 1} {incr k -1} {
+      set x [expr {round($dx + ($cx - $dx) * $k / $count)}]
+      set y [expr {round($dy + ($cy - $dy) * $k / $count)}]
+      incr counter
+      incr inserted
+      insert_buffer -buffer_cell $buffer -net [get_nets $net_name] -load_pins $load_pins \
+        -buffer_name ${prefix}_buffer_$counter -net_name ${prefix}_net_$counter
+      set new_net [[sta::sta_to_db_pin [lindex $load_pins 0]] getNet]
+      if {[$new_net getName] eq $net_name} {
+        error "eco: no buffer was inserted on $net_name"
+      }
+      set new_buffer ""
+      foreach iterm [$new_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set new_buffer [$iterm getInst]
+        }
+      }
+      $new_buffer setLocation $x $y
+      $new_buffer setPlacementStatus PLACED
+      set net_name [$net getName]
+      set load_pins [list [get_pins "[$new_buffer getName]/A"]]
+    }
+    puts "eco: net $name: [llength $group] loads [format %.0f [expr {$length / $dbu}]] um away through $count buffers"
+  }
+  return $inserted
+}
+# A daisy chain of buffers from a net's driver through its far loads: the
+# loads further than reach from the driver, in groups within group_size,
+# each group taking a buffer at its mean place that also drives the next
+# group's buffer, nearest group first; a stretch longer than step between
+# two buffers takes repeaters along it. Unlike eco_chains, one trunk serves
+# every group, so a net along a channel to three tiles takes three buffers,
+# not three parallel chains. Returns the number of buffers.
+proc eco_daisy {net reach step group_size buffer prefix counter_name} {
+  upvar #0 $counter_name counter
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set name [$net getName]
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq ""} {
+    return 0
+  }
+  lassign [eco_xy $driver] dx dy
+  set far {}
+  foreach iterm $loads {
+    lassign [eco_xy $iterm] x y
+    if {abs($x - $dx) + abs($y - $dy) > $reach} {
+      lappend far [list $iterm $x $y]
+    }
+  }
+  # groups in the order of the trunk: each next group is the one nearest
+  # the last group's place
+  set groups {}
+  set px $dx
+  set py $dy
+  while {[llength $far]} {
+    set best -1
+    set best_d 1e30
+    set i 0
+    foreach entry $far {
+      lassign $entry iterm x y
+      set d [expr {abs($x - $px) + abs($y - $py)}]
+      if {$d < $best_d} {
+        set best_d $d
+        set best $i
+      }
+      incr i
+    }
+    lassign [lindex $far $best] i0 x0 y0
+    set group {}
+    set rest {}
+    foreach entry $far {
+      lassign $entry iterm x y
+      if {abs($x - $x0) + abs($y - $y0) <= $group_size} {
+        lappend group $entry
+      } else {
+        lappend rest $entry
+      }
+    }
+    set far $rest
+    set cx 0.0
+    set cy 0.0
+    foreach entry $group {
+      lassign $entry iterm x y
+      set cx [expr {$cx + $x}]
+      set cy [expr {$cy + $y}]
+    }
+    set cx [expr {$cx / [llength $group]}]
+    set cy [expr {$cy / [llength $group]}]
+    lappend groups [list $group $cx $cy]
+    set px $cx
+    set py $cy
+  }
+  # buffers from the last group back to the driver: each drives its group
+  # and the buffer after it
+  set inserted 0
+  set next_pin ""
+  set places {}
+  for {set g [expr {[llength $groups] - 1}]} {$g >= 0} {incr g -1} {
+    lassign [lindex $groups $g] group cx cy
+    if {$g > 0} {
+      lassign [lindex $groups [expr {$g - 1}]] - ax ay
+    } else {
+      set ax $dx
+      set ay $dy
+    }
+    set pins {}
+    foreach entry $group {
+      lappend pins [eco_pin [lindex $entry 0]]
+    }
+    if {$next_pin ne ""} {
+      lappend pins $next_pin
+    }
+    # the group's buffer, then repeaters back towards the one before
+    set length [expr {abs($cx - $ax) + abs($cy - $ay)}]
+    set count [expr {max(1, int(ceil($length / $step)))}]
+    for {set k $count} {$k >= 1} {incr k -1} {
+      set x [expr {round($ax + ($cx - $ax) * $k / $count)}]
+      set y [expr {round($ay + ($cy - $ay) * $k / $count)}]
+      incr counter
+      incr inserted
+      insert_buffer -buffer_cell $buffer -net [get_nets $name] -load_pins $pins \
+        -buffer_name ${prefix}_buffer_$counter -net_name ${prefix}_net_$counter
+      set new_net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+      if {[$new_net getName] eq $name} {
+        error "eco: no buffer was inserted on $name"
+      }
+      set new_buffer ""
+      foreach iterm [$new_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set new_buffer [$iterm getInst]
+        }
+      }
+      $new_buffer setLocation $x $y
+      $new_buffer setPlacementStatus PLACED
+      set pins [list [get_pins "[$new_buffer getName]/A"]]
+    }
+    set next_pin [lindex $pins 0]
+    lappend places [format "%d loads at %.0f um" [llength $group] [expr {(abs($cx - $dx) + abs($cy - $dy)) / $dbu}]]
+  }
+  puts "eco: net $name: $inserted buffers through [llength $groups] groups ([join [lreverse $places] {, }])"
+  return $inserted
 }
 if {$clock_reach > 0} {
   set clock_nets {}
@@ -84,84 +305,254 @@ if {$clock_reach > 0} {
     }
   }
   puts "eco: [dict size $clock_nets] clock nets with a clock pin over $clock_slew ps of slew"
+  set eco_clock_total 0
   dict for {name net} $clock_nets {
-    set driver ""
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      } else {
-        lappend loads $iterm
-      }
-    }
-    if {$driver eq ""} continue
-    lassign [eco_xy $driver] dx dy
-    set far {}
-    foreach iterm $loads {
-      # a tile's clock pin keeps its wire: its insertion delay is the tile's
-      if {[[[$iterm getInst] getMaster] isBlock]} continue
-      lassign [eco_xy $iterm] x y
-      set d [expr {abs($x - $dx) + abs($y - $dy)}]
-      if {$d > $clock_reach} {
-        lappend far [list $d $iterm $x $y]
-      }
-    }
-    set far [lsort -real -decreasing -index 0 $far]
-    while {[llength $far]} {
-      lassign [lindex $far 0] d0 i0 x0 y0
-      set group {}
-      set rest {}
-      foreach entry $far {
-        lassign $entry d iterm x y
-        if {abs($x - $x0) + abs($y - $y0) <= $clock_group} {
-          lappend group $entry
-        } else {
-          lappend rest $entry
-        }
-      }
-      set far $rest
-      set cx 0.0
-      set cy 0.0
-      set pins {}
-      foreach entry $group {
-        lassign $entry d iterm x y
-        set cx [expr {$cx + $x}]
-        set cy [expr {$cy + $y}]
-        lappend pins [eco_pin $iterm]
-        lappend eco_clock_loads [eco_pin $iterm]
-      }
-      set cx [expr {$cx / [llength $group]}]
-      set cy [expr {$cy / [llength $group]}]
-      set length [expr {abs($cx - $dx) + abs($cy - $dy)}]
-      set count [expr {max(1, int(ceil($length / $clock_step)))}]
-      # the buffer nearest the loads first, then back towards the driver
-      set load_pins $pins
-      set net_name $name
-      for {set k $count} {$k >= 1} {incr k -1} {
-        set x [expr {round($dx + ($cx - $dx) * $k / $count)}]
-        set y [expr {round($dy + ($cy - $dy) * $k / $count)}]
-        incr eco_clock_count
-        insert_buffer -buffer_cell $clock_buffer -net [get_nets $net_name] -load_pins $load_pins \
-          -buffer_name eco_clock_buffer_$eco_clock_count -net_name eco_clock_net_$eco_clock_count
-        set new_net [[sta::sta_to_db_pin [lindex $load_pins 0]] getNet]
-        if {[$new_net getName] eq $net_name} {
-          error "eco: no clock buffer was inserted on $net_name"
-        }
-        set new_buffer ""
-        foreach iterm [$new_net getITerms] {
-          if {[$iterm isOutputSignal]} {
-            set new_buffer [$iterm getInst]
-          }
-        }
-        $new_buffer setLocation $x $y
-        $new_buffer setPlacementStatus PLACED
-        set net_name [$net getName]
-        set load_pins [list [get_pins "[$new_buffer getName]/A"]]
-      }
-      puts "eco: clock net $name: [llength $group] loads [format %.0f [expr {$length / $dbu}]] um away through $count buffers"
+    incr eco_clock_total [eco_chains $net $clock_reach $clock_step $clock_group $clock_buffer \
+      eco_clock eco_clock_count 1 eco_clock_loads]
+  }
+  puts "eco: $eco_clock_total clock buffers on long clock wires"
+}
+
+# 1b. Late port registers. The first round's clock chains start at the
+# leaf net that already reached their registers late, and add a buffer's
+# delay a stage: on the fourth pass 7 of 467 port registers ended up to
+# 113.3 ps from the mean clock arrival at SS, against 62.5. Where
+# ECO_PORT_LATE_PS is set (a round on an extracted database that holds the
+# chains' own wires), each port register later than the mean of all the
+# clock's registers by more than that is brought forward: its chain's first
+# buffer (or the register itself, where no chain leads to it) moves to
+# another clock net of the same branch within ECO_PORT_RADIUS_UM whose
+# loads arrive earlier, so that the chain's registers come nearest the
+# mean. The new arrival is predicted from the extracted arrivals, with
+# PORT_SKEW_WIRE_PS_PER_UM for the new wire; the chain keeps its buffers,
+# so the clock slew stays as it was.
+set port_late [eco_setting ECO_PORT_LATE_PS 0]
+set eco_port_moves 0
+if {$port_late > 0} {
+  # the port skew procedures, without their rounds
+  set ::env(PORT_SKEW_ROUNDS) 0
+  set ::port_skew_estimate {}
+  source flow/scripts/port_skew.tcl
+  set tree [port_skew_tree]
+  set sum 0.0
+  set count 0
+  foreach inst $::port_skew_sinks {
+    set value [port_skew_arrival $inst]
+    if {$value ne ""} {
+      set sum [expr {$sum + $value}]
+      incr count
     }
   }
-  puts "eco: $eco_clock_count clock buffers on long clock wires"
+  set mean [expr {$sum / $count}]
+  set radius [eco_setting ECO_PORT_RADIUS_UM 40]
+  set wire_ps $::env(PORT_SKEW_WIRE_PS_PER_UM)
+  set port_names {}
+  set late {}
+  foreach inst $port_skew_flops {
+    dict set port_names [$inst getName] 1
+    set value [port_skew_arrival $inst]
+    if {$value ne "" && $value - $mean > $port_late} {
+      lappend late [list $value $inst]
+    }
+  }
+  set late [lsort -real -decreasing -index 0 $late]
+  puts [format "eco: mean clock arrival %.1f ps over %d registers; %d port registers later by more than %s ps" \
+    $mean $count [llength $late] $port_late]
+  # the driver instance of a net, or ""
+  proc eco_driver {net} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        return [$iterm getInst]
+      }
+    }
+    return ""
+  }
+  # the port registers and the nets below a clock pin's instance
+  proc eco_below {inst port_names} {
+    set regs {}
+    set nets {}
+    set frontier [list $inst]
+    while {[llength $frontier]} {
+      set next {}
+      foreach one $frontier {
+        if {[dict exists $port_names [$one getName]]} {
+          lappend regs $one
+        }
+        if {![port_skew_is_buffer $one] && ![port_skew_is_gate $one]} continue
+        set out [port_skew_output_net $one]
+        if {$out eq "NULL"} continue
+        dict set nets [$out getName] 1
+        foreach iterm [$out getITerms] {
+          if {[$iterm isInputSignal]} {
+            lappend next [$iterm getInst]
+          }
+        }
+      }
+      set frontier $next
+    }
+    return [list $regs $nets]
+  }
+  set done {}
+  foreach entry $late {
+    lassign $entry value reg
+    if {[dict exists $done [$reg getName]]} continue
+    # the heads to try: the register itself, and the first buffer of the
+    # clock chain above it
+    set heads [list $reg]
+    set head $reg
+    while 1 {
+      if {[port_skew_is_buffer $head]} {
+        set net [[$head findITerm A] getNet]
+      } else {
+        set net [[port_skew_clock_iterm $head] getNet]
+      }
+      if {$net eq "NULL"} break
+      set up [eco_driver $net]
+      if {$up eq "" || ![string match eco_clock_buffer* [$up getName]]} break
+      set head $up
+    }
+    if {$head ne $reg} {
+      lappend heads $head
+    }
+    set best ""
+    foreach head $heads {
+      set pin_name [expr {[port_skew_is_buffer $head] ? "A" : "CLK"}]
+      set head_pin [get_pins "[$head getName]/$pin_name"]
+      set head_arrival [get_property $head_pin arrival_max_rise]
+      set source [[$head findITerm $pin_name] getNet]
+      if {$source eq "NULL" || ![dict exists $tree [$source getName]]} continue
+      lassign [eco_below $head $port_names] regs below
+      set arrivals {}
+      foreach one $regs {
+        lappend arrivals [port_skew_arrival $one]
+      }
+      set worst 0.0
+      foreach a $arrivals {
+        set worst [expr {max($worst, abs($a - $mean))}]
+      }
+      if {$best eq ""} {
+        set best [list $worst "" $head $pin_name $source $regs 0.0 $worst]
+      }
+      set branch [dict get $tree [$source getName] branch]
+      dict for {name info} $tree {
+        if {[dict get $info branch] ne $branch || $name eq [$source getName]} continue
+        if {[dict exists $below $name]} continue
+        if {[dict get $info macro] || [dict get $info loads] >= $::env(PORT_SKEW_FANOUT)} continue
+        set distance [port_skew_distance $head [dict get $info points]]
+        if {$distance > $radius} continue
+        set shift [expr {[dict get $info arrival] + $wire_ps * $distance - $head_arrival}]
+        set cost 0.0
+        foreach a $arrivals {
+          set cost [expr {max($cost, abs($a + $shift - $mean))}]
+        }
+        if {$cost < [lindex $best 0] - 5.0} {
+          set best [list $cost $name $head $pin_name $source $regs $shift $worst]
+        }
+      }
+    }
+    lassign $best cost name head pin_name source regs shift worst
+    foreach one $regs {
+      dict set done [$one getName] 1
+    }
+    if {$name eq ""} {
+      puts [format "eco: port register %s stays %+.1f ps from the mean: no clock net within %s um brings it nearer" \
+        [$reg getName] [expr {$value - $mean}] $radius]
+      continue
+    }
+    set pin [get_pins "[$head getName]/$pin_name"]
+    disconnect_pin [get_nets [$source getName]] $pin
+    connect_pin [get_nets $name] $pin
+    lappend eco_extra_nets [$source getName] $name
+    dict set tree $name loads [expr {[dict get $tree $name loads] + 1}]
+    incr eco_port_moves
+    puts [format "eco: %s/%s moves from %s to %s: %d port registers from %.1f to %.1f ps off the mean (predicted, shift %+.1f ps)" \
+      [$head getName] $pin_name [$source getName] $name [llength $regs] $worst $cost $shift]
+  }
+  puts "eco: $eco_port_moves clock pins moved for late port registers"
+}
+
+# 1c. Long data nets. repair_design buffers on its own estimate of the
+# wires, which reads the routed wires short: on the fourth pass three nets
+# that run along the channels to three or four tiles' inputs (net3893,
+# 180 um with 68 fF of wire) stayed over the 320 ps slew limit at SS after
+# both rounds. Where ECO_DATA_SLEW_PS is set, each data net with a pin over
+# that slew on the extracted wires gets a daisy chain of buffers
+# (ECO_DATA_BUFFER, eco_daisy) through its loads further than
+# ECO_DATA_REACH_UM from the driver, in groups within ECO_DATA_GROUP_UM,
+# with repeaters on stretches longer than ECO_DATA_STEP_UM.
+set data_slew [eco_setting ECO_DATA_SLEW_PS 0]
+set eco_data_count 0
+if {$data_slew > 0} {
+  # the clock networks, from the clock ports through buffers, inverters and
+  # gates, which the clock chains above serve
+  set clock_network {}
+  set frontier {}
+  foreach clock [all_clocks] {
+    foreach port [get_property $clock sources] {
+      set bterm [$block findBTerm [get_full_name $port]]
+      if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+        lappend frontier [$bterm getNet]
+      }
+    }
+  }
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      if {[dict exists $clock_network [$net getName]]} continue
+      dict set clock_network [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp {^(BUF|INV|HB|ICG|CKINV)} [[$inst getMaster] getName]]} continue
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend next [$out getNet]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  set data_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[dict exists $clock_network [$net getName]]} continue
+    set worst 0.0
+    set has_driver 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set has_driver 1
+      }
+      # A tile's pins carry no slew limit in its timing view, and sign-off
+      # measures none there: the tiles' inputs on the long nets from the
+      # hub read up to 1,051.5 ps at SS on the third pass's routed wires
+      # (u_hub.cfg_row[2].write_q at pair_tile[11].u_tile/cfg_write), with
+      # 107.1 ps at the driver. They are left out here.
+      if {[[[$iterm getInst] getMaster] isBlock]} continue
+      set pin [eco_pin $iterm]
+      if {$pin eq ""} continue
+      set slew [get_property $pin slew_max]
+      if {[string is double -strict $slew] && $slew > $worst} {
+        set worst $slew
+      }
+    }
+    if {$has_driver && $worst > $data_slew} {
+      lappend data_nets [list $worst $net]
+    }
+  }
+  puts "eco: [llength $data_nets] data nets with a pin over $data_slew ps of slew"
+  set data_reach [expr {[eco_setting ECO_DATA_REACH_UM 40] * $dbu}]
+  set data_step [expr {[eco_setting ECO_DATA_STEP_UM 80] * $dbu}]
+  set data_group [expr {[eco_setting ECO_DATA_GROUP_UM 30] * $dbu}]
+  set data_buffer [eco_setting ECO_DATA_BUFFER BUFx8_ASAP7_75t_R]
+  set eco_data_total 0
+  foreach entry [lsort -real -decreasing -index 0 $data_nets] {
+    lassign $entry worst net
+    puts [format "eco: data net %s: %.1f ps" [$net getName] $worst]
+    incr eco_data_total [eco_daisy $net $data_reach $data_step $data_group $data_buffer \
+      eco_data_[regsub {^9_} $eco_out {}] eco_data_count]
+  }
+  puts "eco: $eco_data_total buffers on long data nets"
 }
 
 # 2. Slew and capacitance.
@@ -179,7 +570,6 @@ set trim_guard [expr {$::env(HOLD_MARGIN_PS) + [eco_setting ECO_TRIM_GUARD_PS 0]
 # remove_buffers refuses these buffers (RSZ-0097, as port buffers), so
 # the loads move to the buffer's input net by netlist edits; that net
 # is routed again.
-set eco_extra_nets {}
 proc eco_unbuffer {name} {
   set in_net [get_nets -quiet -of_objects [get_pins $name/A]]
   set out_net [get_nets -quiet -of_objects [get_pins $name/Y]]

@@ -133,7 +133,28 @@ ECO_ROUTE_UNROUTE = u_hub.pole_table\[170\]_reg/D pole_load\[6\]_reg/SI
 # and setup repair that keep 15 ps of setup (without, hold repair left +0.2 ps on the
 # second round's parasitics).
 ECO_ROUNDS = 2
-ECO2_ENV = ECO_CLOCK_REACH_UM=0 SETUP_MARGIN_PS=15 ECO_HOLD_SETUP_MARGIN_PS=15
+# The top's ECO routes run at 14 threads, the rest of the flow at THREADS:
+# on a 2 GHz machine the tile's detailed route took 14 minutes at 8 threads
+# (8.5 in its record) and the top's about 1.6 times its record too.
+ECO_ROUTE_THREADS = 14
+# The fourth pass's first-round clock chains left 7 of 467 port registers up
+# to 113.3 ps after the mean clock arrival at SS, against 62.5: the second
+# round moves the chains' first buffers (or the registers) later than the
+# mean by more than ECO_PORT_LATE_PS to earlier clock nets within
+# ECO_PORT_RADIUS_UM, on the first round's extracted wires.
+# Data nets over ECO_DATA_SLEW_PS on the extracted wires get a daisy chain
+# of buffers through their far loads in the second round, one a tile pin
+# where the pins lie about 90 um apart along a channel: repair_design reads the routed
+# wires short, and the fourth pass left three nets along the channels to
+# three or four tiles' inputs at up to 328.3 ps at SS, against 320. The
+# first round is left as it was on the fourth pass, whose detailed route is
+# known to run through with the two stop pins unrouted.
+ECO2_ENV = ECO_CLOCK_REACH_UM=0 SETUP_MARGIN_PS=15 ECO_HOLD_SETUP_MARGIN_PS=15 \
+  ECO_PORT_LATE_PS=45 ECO_PORT_RADIUS_UM=40 ECO_DATA_SLEW_PS=300
+export ECO_DATA_REACH_UM = 40
+export ECO_DATA_STEP_UM = 100
+export ECO_DATA_GROUP_UM = 30
+export ECO_DATA_BUFFER = BUFx8_ASAP7_75t_R
 export ECO_HOLD = 1
 export ECO_NEIGHBOUR_UM = 0.5
 export ECO_PORT_HOLD = 1
