@@ -164,3 +164,14 @@ the deck. Commits name the tree that the run was made on.
      - 402.624 x 365.040 um die
      - RTL 31f1f01, flow d5d565a
      - `Fourth pass of the top: two ECO rounds on the routed database <attic_ec_fourth_pass.rst>`_
+   * - tile rebuilt from the RTL, whole sign-off
+     - ec_tile
+     - GDS, sign-off
+     - +155.6 (SS, extracted)
+     - 0
+     - +6.7 (FF)
+     - 0
+     - 0
+     - 3,497.4 um2 of cells
+     - f8eef25 (RTL 31f1f01)
+     - `Fifth pass: both levels rebuilt from the RTL <attic_ec_fifth_pass.rst>`_

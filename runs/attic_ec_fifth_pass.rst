@@ -1,0 +1,98 @@
+Fifth pass: both levels rebuilt from the RTL, and a second ECO round for the port registers and long data nets
+===============================================================================================================
+
+The build folder of the fourth pass was not on this machine, so both levels
+were rebuilt from the committed files (RTL 31f1f01) on a 15-core 2.0 GHz
+machine. Figures are from the stage logs in ``build/<level>/logs`` and the
+sign-off runs named below.
+
+Rebuild of the tile
+-------------------
+
+``make LEVEL=ec_tile THREADS=8 final abstract picture`` (the ECO steps that
+this pass adds are off at the tile; flow as of f8eef25), then
+``signoff run signoff/ec_tile.toml -j 7 --out build/signoff/ec_tile``:
+
+::
+
+   SIGNOFF PASS ec_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+with the recorded figures unchanged (``setup_slack_ns=0.15565``,
+``hold_slack_ns=0.006734``, ``power_mw=8.2578``, ``synth_cells=25593``;
+``record`` 17 of 17 passed). Its detailed route went from 3,920 violations to
+0 as in its record, in 19:43 at 8 threads (8.5 minutes in the record).
+``make LEVEL=ec_tile check-targets``: SLVT 0.0%, gated flops 99.4%,
+utilization 59.6% at start and 61.2% final, every floorplan check passed,
+as before.
+
+Two faults of the flow showed on the way, and are mended:
+
+- The tile's ECO round changed nothing, and its detailed route, run again
+  on the routed database, stopped on ``[ERROR DRT-1231] Pin
+  coefficients\[158\]_reg/D does not have access point``. A round with no
+  net without wires now keeps its routed database (``eco_route.tcl``; the
+  single-session ECO of commit 4228c3d that the signed-off tile was built
+  with skipped the route in the same case). The tile's ``9_eco.odb`` is
+  then its routed database, as in that build.
+- Built from the RTL in one make command, the top stopped at the floorplan
+  with ``[ERROR ORD-0007] build/attic_ec/7_cts.odb does not exist``: the
+  tree stage's setting for its port-hold session was inherited by the
+  stages before it. It is now private to the tree stage (Makefile).
+
+Rebuild of the top through detailed routing
+-------------------------------------------
+
+``make LEVEL=attic_ec THREADS=8 build/attic_ec/9_route.spef`` reproduced the
+third pass's stages: the tree stage's port skew rounds ended at -15.9 to
++110.7 ps from the mean with 178 moves, 10 buffers and 50 taps, and the
+detailed route went through 4,994, 471, 370, 14, 8, 8 and 0 violations, as
+recorded for the third pass (``runs/attic_ec_third_pass.rst``); it took
+1:58:25 at 8 threads, against 42 minutes there.
+
+First ECO round
+---------------
+
+Run with the fourth pass's settings, the first round's repairs repeated the
+fourth pass's figures exactly (``9_eco_place.log``): before, setup -98.9 ps
+and hold -48.0 ps; 57 clock buffers on 22 clock nets, 5 slew buffers, 34
+hold buffers out of the transmit-input paths, 161 hold buffers in; after,
+setup +12.1 ps and hold +10.1 ps; 228 changed cells and 2,436 nets to route
+again. Its detailed route runs at 14 threads (``ECO_ROUTE_THREADS``).
+
+Second ECO round: what is new
+-----------------------------
+
+Two steps were added to the second round (commit f8eef25), for the two items
+that the fourth pass left open:
+
+- Late port registers (``ECO_PORT_LATE_PS`` = 45, ``ECO_PORT_RADIUS_UM`` =
+  40). On the first round's extracted wires, each port register later than
+  the mean clock arrival of the clock's 2,044 registers by more than 45 ps
+  has its clock chain's first buffer, or itself, moved to another clock net
+  of its branch within 40 um whose loads arrive earlier, chosen so that the
+  chain's port registers come nearest the mean (0.25 ps/um counted for the
+  new wire). The chain keeps its buffers, so the clock pin slew that the
+  first round cured stays cured. A scratch run on the third pass's database
+  with a threshold of 30 ps moved 16 clock pins; 30 ps reached registers
+  that sign-off passed, so the threshold is 45.
+- Long data nets (``ECO_DATA_SLEW_PS`` = 300). repair_design buffers on its
+  own estimate of the wires, which reads the routed wires short. Each data
+  net with a pin over 300 ps on the extracted wires gets a daisy chain of
+  BUFx8 through its far loads (groups within 30 um, a repeater on stretches
+  over 100 um). On the third pass's database the selection read ``net4041``
+  at 362.7 ps, the figure that sign-off gave, and took 63 buffers on 26 nets;
+  after the round's repairs setup read +15.3 ps and hold +10.1 ps (scratch
+  run, not routed).
+
+The slew measure leaves out the tiles' pins, which carry no limit in the
+tile's timing view and which sign-off does not measure. On the third pass's
+routed wires the hub's long nets reach them with up to 1,051.5 ps of slew at
+SS (``u_hub.cfg_row[2].write_q`` at ``pair_tile[11].u_tile/cfg_write``, with
+107.1 ps at its driver); that is listed as a weakness in the README.
+
+Results
+-------
+
+Not yet run: the first round's detailed route was running when this record
+was written; the second round, the final stage and the sign-off runs of this
+pass follow it.

@@ -75,12 +75,16 @@ Open, each listed in `signoff/pending` with its figure:
   on long clock wires: the chains cured the clock pin slew (256.5 ps on 38
   pins before, none over 60 ps after) and added a buffer delay a stage to
   registers that were already late (`runs/attic_ec_fourth_pass.rst`). The
-  chains must take their clock from further up the tree. The project's own
+  ECO's second round now moves the chains' first buffers of late port
+  registers to earlier clock nets nearby (`runs/attic_ec_fifth_pass.rst`);
+  the fifth pass that runs it has no sign-off figure yet. The project's own
   measure across the tile pins (`make check-clock`) reads 133.2 ps against
   62.5.
 - The top's data slew: 3 pins over 320 ps at SS (worst `place3893/Y`
   328.3 ps), on nets that run along the channels to three or four tiles'
-  inputs; both ECO rounds' repair_design left them.
+  inputs; both ECO rounds' repair_design left them. The second round now
+  puts a daisy chain of buffers on each data net over 300 ps on the
+  extracted wires (fifth pass, no sign-off figure yet).
 - Flat timing across both levels (`make flat-timing` on the fourth pass):
   setup is met in every mode and corner (+58.7 ps at func SS); hold misses
   by 18.6 ps at SS on input ports and by 15.4 ps at FF on input ports and
@@ -94,7 +98,11 @@ Open, each listed in `signoff/pending` with its figure:
   folder that comes back with new dates is rebuilt whole.
 - Weaknesses seen and not yet acted on: the top's placement crowds its
   logic at the west ring pins and along the channel between tile rows 1 and
-  2 (`runs/attic_ec_final.png`); the tile's hold margin at FF is 6.7 ps.
+  2 (`runs/attic_ec_final.png`); the tile's hold margin at FF is 6.7 ps;
+  the hub's long nets reach the tiles' input pins with up to 1,051.5 ps of
+  slew at SS on the third pass's routed wires (`u_hub.cfg_row[2].write_q`
+  at `pair_tile[11].u_tile/cfg_write`), which no check limits, since the
+  tile's timing view carries no slew limit on its pins.
 
 ## Test
 
@@ -116,7 +124,13 @@ in full on the tile and then the top, and then the project's own checks
 25 minutes to GDS and the top about two hours to its detailed route, then
 about 45 minutes for each of its two ECO rounds' detailed routes (more where
 a route stops on DRT-1231 and runs again); their whole sign-off runs take 8
-and 44 minutes. It has not been run as one command from a clean checkout.
+and 44 minutes. On a 2.0 GHz machine the detailed routes took 2.3 (tile,
+19:43) to 2.8 times (top, 1:58:25) as long, and the tile's sign-off run 14
+minutes; the top's ECO routes run at 14 threads there
+(`ECO_ROUTE_THREADS`). The fifth pass rebuilt both levels from the RTL,
+stage by stage rather than as `make signoff`; that found and mended a
+Makefile fault that stopped a build from the RTL at the top's floorplan
+(`runs/attic_ec_fifth_pass.rst`).
 
 ## Tools
 
