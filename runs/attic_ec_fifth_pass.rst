@@ -90,9 +90,51 @@ routed wires the hub's long nets reach them with up to 1,051.5 ps of slew at
 SS (``u_hub.cfg_row[2].write_q`` at ``pair_tile[11].u_tile/cfg_write``, with
 107.1 ps at its driver); that is listed as a weakness in the README.
 
+First round, detailed route
+---------------------------
+
+With the two pins of ``ECO_ROUTE_UNROUTE`` unrouted from the start (8 nets),
+2,415 nets without wires went from 3,900 violations to 0 with no stop, in
+1:13:10 at 14 threads (``9_eco_route.log``; 41:52 at 8 threads on the fourth
+pass, on a faster machine).
+
+Second round, repairs
+---------------------
+
+On the first round's routed database and its extraction
+(``9_eco2_place.log``): before, setup +7.9 ps and hold -25.4 ps, as on the
+fourth pass.
+
+- Mean clock arrival 922.8 ps over the clock's 2,044 registers (SS, with the
+  late derate); 33 port registers later than it by more than 45 ps. 30
+  clock pins moved: the four ``tile_tx_symbol`` registers behind
+  ``eco_clock_buffer_311807`` from 90.1 to about 3 ps off the mean
+  (predicted); two chain heads on ``clknet_4_3_0_clk_regs`` to
+  ``delaynet_159_clk`` and ``delaynet_228_clk`` (78.4 to 1.2 and 5.8 ps);
+  ten ``pair_tile[8].tile_adc_data`` registers from the leaf nets of their
+  gate's tree to the gate's own output net (53.1 to 93.2 ps, to under 1 ps);
+  twelve ``res_data[144..155]`` registers of tile 12 to their gate's leaf
+  nets (about 61 to 46 ps); one chain head with four port registers (51.0
+  to 3.8 ps).
+- ``res_data[96]_reg``, the worst on the fourth pass (113.3 ps at sign-off),
+  read 119.7 ps late and moved only to 91.1 ps (predicted): no net of its
+  branch lay within 40 um that arrived early enough. A probe on the first
+  round's database shows why: its clock comes from the root buffer of
+  tile 8's ``res_clk`` gate tree at (132.2, 229.2) um through two chain
+  buffers, the first of which legalisation put at (174.1, 267.8), 38 um off
+  the straight line to the register at (215.1, 229.8), which runs over a
+  tile. The chain's buffers need places in the channel, or the register a
+  tap on the gate's output net; neither is in this pass.
+- 17 data nets over 300 ps (``net4030`` at 377.5 ps, ``net3893`` at
+  328.3 ps, the figures of the fourth pass's sign-off) took 44 buffers in
+  daisy chains; repair_design then added 3 buffers and resized 1 cell.
+- 1 hold buffer left a setup-failing path, 3 cells changed Vt for the 15 ps
+  setup margin, 79 hold buffers went in; after, setup +18.9 ps and hold
+  +10.1 ps; 130 changed cells, 927 cells within 0.5 um of them, 1,306 nets
+  to route again.
+
 Results
 -------
 
-Not yet run: the first round's detailed route was running when this record
-was written; the second round, the final stage and the sign-off runs of this
-pass follow it.
+Not yet run when this record was written: the second round's detailed
+route, the final stage and the sign-off runs of this pass.
