@@ -133,8 +133,78 @@ fourth pass.
   +10.1 ps; 130 changed cells, 927 cells within 0.5 um of them, 1,306 nets
   to route again.
 
-Results
--------
+Second round, detailed route and final stage
+--------------------------------------------
 
-Not yet run when this record was written: the second round's detailed
-route, the final stage and the sign-off runs of this pass.
+1,306 nets without wires went from 3,493 violations to 0 with no stop, in
+1:14:48 at 14 threads (``9_eco2_route.log``). The final stage, GDS and
+picture followed (``runs/attic_ec_final.png`` is this pass's layout).
+
+Sign-off of this pass
+---------------------
+
+Time allowed only the checks that the two open items belong to, not a whole
+sign-off run: ``signoff run signoff/attic_ec.toml --only
+slack,electrical,clocks -j 12 --out build/signoff/attic_ec_pass5`` (about 8
+minutes). DRC, LVS, IR, the benches, mutants and the rest were not run on
+this pass's layout; the power ratios, the scan shift simulation and flat
+timing were not run on it either.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - fourth pass (whole sign-off)
+     - fifth pass
+   * - setup, worst corner and mode
+     - +12.6 ps at SS
+     - +17.1 ps at SS (``setup_slack_ns`` 0.017099)
+   * - hold, worst corner and mode
+     - +6.9 ps
+     - -9.8 ps at FF in func and shift, 5 of 6,830 endpoints
+       (``res_data[42]_reg/QN`` to
+       ``pair_tile[3].u_port_registers.res_valid_reg/SI``; also
+       ``res_data[144]``, ``[145]`` and ``[146]_reg``, whose clocks the
+       round moved)
+   * - data slew at SS
+     - 3 pins over 320 ps (``place3893/Y`` 328.3 ps)
+     - passed (13 of 14 items; the 14th was the pending row, now removed)
+   * - port registers from the mean
+     - 113.3 ps at SS, 95.6 at TT, 85.3 at FF; 7 of 467 over
+     - 90.7 ps at SS, 79.5 at TT, 73.2 at FF; 1 of 467 over
+       (``res_data[96]_reg``, as predicted above)
+   * - clock pin slew at TT (limit 60 ps)
+     - passed
+     - 68.5 ps on 10 of 2,377 pins (``pair_tile[8].tile_adc_data[5]_reg/CLK``)
+
+The verdict line::
+
+   SIGNOFF FAIL attic_ec (not signed off): 0 passed; failed: slack, electrical; open: clocks; ...
+
+``electrical`` failed only on its pending row (``nothing fails under the
+pending row attic_ec:electrical: remove the row``), which is removed. The
+new misses come from the round's own moves:
+
+- The ten ``tile_adc_data`` registers of tile 8 now hang on their clock
+  gate's output net, which the tree had buffered: the candidate nets took
+  up to 16 loads and did not count the slew of a net whose only loads had
+  been buffers. The move should go to a buffered net, or count the slew.
+- The round's hold repair timed the moved clock pins on nets whose
+  extracted parasitics no longer held them (the moved pins' nets carry no
+  wire until routed), so five endpoints near moved registers miss by up to
+  9.8 ps at FF once routed and extracted.
+
+``make LEVEL=attic_ec check-clock`` on this pass: ``port_register_skew:
+133.4 ps from the mean of 917.7 ps, from 784.3 ps to 1039.4 ps over 3428
+registers on both sides of the tile pins ... FAIL`` (133.2 ps on the fourth
+pass).
+
+What is left
+------------
+
+- ``res_data[96]_reg``: its chain's buffers need places in the channel, or
+  the register a tap on its gate's output net.
+- The clock moves: buffered nets only, or the slew counted; and a hold
+  repair on the routed, extracted result, which a third round would give.
+- A whole sign-off run, the power ratios, the scan shift simulation and
+  flat timing on the next layout.

@@ -175,3 +175,14 @@ the deck. Commits name the tree that the run was made on.
      - 3,497.4 um2 of cells
      - f8eef25 (RTL 31f1f01)
      - `Fifth pass: both levels rebuilt from the RTL <attic_ec_fifth_pass.rst>`_
+   * - top, fifth pass
+     - attic_ec
+     - two ECO rounds, GDS; sign-off of slack, electrical and clocks only
+     - +17.1 (SS)
+     - not read
+     - -9.8 (FF)
+     - 0
+     - 0 router violations; deck not run
+     - 402.624 x 365.040 um die
+     - RTL 31f1f01, flow f8eef25
+     - `Fifth pass: both levels rebuilt from the RTL <attic_ec_fifth_pass.rst>`_

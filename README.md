@@ -9,11 +9,15 @@ mode sequencers, the shared pole engine and the port registers.
 
 ![attic_ec routed, fill left out: sixteen tiles in a 4 x 4 array, the top's logic along the west edge and the middle channel, the monitor keep-out hatched at the south-west](runs/attic_ec_final.png)
 
-The tile is signed off (`SIGNOFF PASS`). The top is routed to GDS in four
-passes, each with a whole sign-off run, and is not signed off: on the fourth
-pass its timing passes at every corner and mode, and two items stay open
-(seven port registers late on their clocks, three data pins over the slew
-limit). They are listed in `signoff/pending` and below.
+The tile is signed off (`SIGNOFF PASS`, again on its rebuild from the RTL).
+The top is routed to GDS in five passes and is not signed off. The fourth
+pass, with a whole sign-off run, passed timing at every corner and mode and
+left seven port registers late on their clocks and three data pins over the
+slew limit. The fifth pass, rebuilt from the RTL with a second ECO round for
+those two items, passes data slew and leaves one port register late, ten
+clock pins over the clock slew limit and five hold endpoints missing by up
+to 9.8 ps at FF; only sign-off's slack, electrical and clocks checks were
+run on it. The open items are listed in `signoff/pending` and below.
 
 RTL freeze: the RTL is frozen at commit 31f1f01. Later RTL changes need a
 reason from a report, a review or a failing test, named in the commit
@@ -26,8 +30,8 @@ named. Runs are recorded in `runs/runs.rst`.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| core clock | 800 MHz (1.25 ns) | tile: setup slack +155.6 ps at SS; top: met, +12.6 ps at SS (third pass: -99.5 ps on 19 endpoints) | tile whole sign-off at 4228c3d; top fourth pass, RTL 31f1f01, flow d5d565a |
-| hold | no violation at any corner | tile: +6.7 ps at FF; top: met at SS, TT and FF (third pass: -49.8 ps at FF on 27 endpoints) | same |
+| core clock | 800 MHz (1.25 ns) | tile: setup slack +155.6 ps at SS; top: met, +17.1 ps at SS on the fifth pass (+12.6 on the fourth, -99.5 on the third) | tile whole sign-off at 4228c3d and its rebuild at f8eef25; top fifth pass (`slack`), RTL 31f1f01, flow f8eef25 |
+| hold | no violation at any corner | tile: +6.7 ps at FF; top: -9.8 ps at FF on 5 of 6,830 endpoints on the fifth pass (met at every corner on the fourth, -49.8 ps at FF on the third) | same |
 | throughput | 12.8 Gsample/s | 12.8 (`bench_gsamples_per_s`, top workload on RTL) | top sign-off bench, 31f1f01 |
 | latency | 4 cycles adc_ to res_ | 4 (`bench_latency_cycles`) | same |
 | tile cells | about 24,000 | 23,897 logic cells, 25,593 with ABC's buffers, at TAPS = 16 | tile sign-off `size`, 4228c3d |
@@ -37,13 +41,13 @@ named. Runs are recorded in `runs/runs.rst`.
 | SLVT | at most 25% of cells | 0.0% in the tile, 1.0% at the top | check-targets, both levels (top fourth pass) |
 | gated flops | at least 90% | 99.4% in the tile, 91.9% of the top's own | check-targets, both levels (top fourth pass) |
 | static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.11%; top passed on the fourth pass (1.10%, 7.7 mV, on the second; VSS was 2.73% in the first) | tile sign-off; top sign-off `ir` |
-| port register skew | within 62.5 ps of the mean | tile 35.3 ps; top 113.3 ps at SS, 7 of 467 port registers over, on clock buffer chains that the first ECO round added (passed at every corner on the third pass); the project's check across the tile pins reads 133.2 ps and fails | tile sign-off; top fourth pass, `clocks` and check-clock |
-| clock slew at TT | at most 60 ps | tile 30.8 ps; top passes (256.5 ps on 38 pins on the third pass) | same |
-| data slew at SS | at most 320 ps | tile passes; top 328.3 ps, 3 pins over (13 on the third pass, 133 on the second) | tile sign-off; top fourth pass, `electrical` |
+| port register skew | within 62.5 ps of the mean | tile 35.3 ps; top 90.7 ps at SS on the fifth pass, 1 of 467 port registers over (`res_data[96]_reg`; 113.3 ps and 7 over on the fourth, passed on the third); the project's check across the tile pins reads 133.4 ps and fails | tile sign-off; top fifth pass, `clocks` and check-clock |
+| clock slew at TT | at most 60 ps | tile 30.8 ps; top 68.5 ps on 10 of 2,377 pins on the fifth pass (passed on the fourth, 256.5 ps on 38 pins on the third) | same |
+| data slew at SS | at most 320 ps | tile passes; top passes on the fifth pass (328.3 ps, 3 pins over, on the fourth; 13 on the third) | tile sign-off; top fifth pass, `electrical` |
 | idle power | at most 15% of full load | 8.8% at SS (9.86 of 111.61 mW), 6.3% at TT (8.69 of 137.40 mW) | `make power` on the signed-off tile and the fourth pass's top |
 | partial power | at most 40% of full load | 31.7% at SS (35.38 mW), 29.8% at TT (41.01 mW) | same |
 | workload power at TT | reported | tile 8.26 mW; whole design 138.51 mW, each tile counted with its own run | tile and top (fourth pass) sign-off `power` |
-| sign-off | SIGNOFF PASS at both levels | tile `SIGNOFF PASS`; top not signed off: slack, DRC, LVS, IR and the rest pass, open on clocks (port registers) and electrical (3 pins) | `runs/ec_tile_signoff.rst`, `runs/attic_ec_fourth_pass.rst` |
+| sign-off | SIGNOFF PASS at both levels | tile `SIGNOFF PASS` (whole run, again on the rebuild); top not signed off: on the fourth pass's whole run slack, DRC, LVS, IR and the rest passed, with clocks and electrical open; on the fifth pass electrical passes, clocks and slack (hold) fail, and the other checks were not run | `runs/ec_tile_signoff.rst`, `runs/attic_ec_fourth_pass.rst`, `runs/attic_ec_fifth_pass.rst` |
 
 ## What is closed and what is open
 
@@ -61,30 +65,34 @@ Closed:
 - The power ratios on the final layouts (`make power`: idle 8.8% and partial
   31.7% of the workload at SS on the fourth pass; the activity has zero
   delay, so glitch power is left out).
-- The top's setup and hold at every corner and mode (fourth pass, after two
-  routed-database ECO rounds), and its clock pin slew.
+- The top's setup and hold at every corner and mode, and its clock pin
+  slew, on the fourth pass (after two routed-database ECO rounds); its data
+  slew on the fifth pass.
 - The four-state reset run (`make reset-x`), the target checks
   (`make check-targets`) and the flat timing check (`make flat-timing`),
   each with a negative target that is seen to fail.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- The top's port registers: 7 of 467 arrive up to 113.3 ps from the mean at
-  SS (95.6 at TT, 85.3 at FF; worst `res_data[96]_reg`), against 62.5. They
-  hang on the clock buffer chains that the fourth pass's first ECO round put
-  on long clock wires: the chains cured the clock pin slew (256.5 ps on 38
-  pins before, none over 60 ps after) and added a buffer delay a stage to
-  registers that were already late (`runs/attic_ec_fourth_pass.rst`). The
-  ECO's second round now moves the chains' first buffers of late port
-  registers to earlier clock nets nearby (`runs/attic_ec_fifth_pass.rst`);
-  the fifth pass that runs it has no sign-off figure yet. The project's own
-  measure across the tile pins (`make check-clock`) reads 133.2 ps against
-  62.5.
-- The top's data slew: 3 pins over 320 ps at SS (worst `place3893/Y`
-  328.3 ps), on nets that run along the channels to three or four tiles'
-  inputs; both ECO rounds' repair_design left them. The second round now
-  puts a daisy chain of buffers on each data net over 300 ps on the
-  extracted wires (fifth pass, no sign-off figure yet).
+- The top's port registers (fifth pass): `res_data[96]_reg` arrives
+  90.7 ps from the mean at SS (79.5 at TT, 73.2 at FF), against 62.5; 1 of
+  467 (7, up to 113.3 ps, on the fourth pass). The fourth pass's first ECO
+  round had put clock buffer chains on long clock wires, which cured the
+  clock pin slew and made already-late registers later; the fifth pass's
+  second round moved 30 clock pins of late port registers to earlier clock
+  nets nearby. `res_data[96]_reg` found none within 40 um: its chain's first
+  buffer was legalised 38 um off the line, which runs over a tile
+  (`runs/attic_ec_fifth_pass.rst`). The project's own measure across the
+  tile pins (`make check-clock`) reads 133.4 ps against 62.5.
+- The top's clock pin slew (fifth pass): 68.5 ps at TT on 10 of 2,377 pins
+  against 60, the tile 8 `tile_adc_data` registers that the second round
+  moved onto their clock gate's unbuffered output net.
+- The top's hold (fifth pass): -9.8 ps at FF in func and shift on 5 of
+  6,830 endpoints, near registers whose clocks the second round moved; its
+  hold repair timed the moved pins without their new wires.
+- Not run on the fifth pass's layout: the whole sign-off run (DRC, LVS, IR,
+  benches, mutants and the rest), `make power`, `make scan-shift-top` and
+  `make flat-timing`; their figures above and below are the fourth pass's.
 - Flat timing across both levels (`make flat-timing` on the fourth pass):
   setup is met in every mode and corner (+58.7 ps at func SS); hold misses
   by 18.6 ps at SS on input ports and by 15.4 ps at FF on input ports and
