@@ -194,6 +194,14 @@ new misses come from the round's own moves:
   wire until routed), so five endpoints near moved registers miss by up to
   9.8 ps at FF once routed and extracted.
 
+The same checks run again with the pending rows updated
+(``--out build/signoff/attic_ec_pass5b``) ended::
+
+   PASS  electrical   13 of 13 items passed
+   OPEN  slack        28 of 30 items passed
+   OPEN  clocks       11 of 16 items passed
+   SIGNOFF PARTIAL attic_ec (not signed off): 1 passed; open: slack, clocks; not run: lock, design, ...
+
 ``make LEVEL=attic_ec check-clock`` on this pass: ``port_register_skew:
 133.4 ps from the mean of 917.7 ps, from 784.3 ps to 1039.4 ps over 3428
 registers on both sides of the tile pins ... FAIL`` (133.2 ps on the fourth
