@@ -207,6 +207,14 @@ The same checks run again with the pending rows updated
 registers on both sides of the tile pins ... FAIL`` (133.2 ps on the fourth
 pass).
 
+``make LEVEL=attic_ec check-cells check-layout`` on this pass: SLVT 1.0%
+(190 of 19,411 cells), gated flops 91.9% (2,184 of 2,377); the floorplan
+check first failed with ``FAIL: unparsed settings line:
+ECO_PORT_LATE_PS=45 ...``, since the second round's settings had been
+continued onto a second line, which the check does not read; joined into
+one line, it gave ``floorplan check: 27 passed, 0 failed`` (channels 11.66
+and 10.80 um).
+
 What is left
 ------------
 

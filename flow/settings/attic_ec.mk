@@ -149,8 +149,7 @@ ECO_ROUTE_THREADS = 14
 # three or four tiles' inputs at up to 328.3 ps at SS, against 320. The
 # first round is left as it was on the fourth pass, whose detailed route is
 # known to run through with the two stop pins unrouted.
-ECO2_ENV = ECO_CLOCK_REACH_UM=0 SETUP_MARGIN_PS=15 ECO_HOLD_SETUP_MARGIN_PS=15 \
-  ECO_PORT_LATE_PS=45 ECO_PORT_RADIUS_UM=40 ECO_DATA_SLEW_PS=300
+ECO2_ENV = ECO_CLOCK_REACH_UM=0 SETUP_MARGIN_PS=15 ECO_HOLD_SETUP_MARGIN_PS=15 ECO_PORT_LATE_PS=45 ECO_PORT_RADIUS_UM=40 ECO_DATA_SLEW_PS=300
 export ECO_DATA_REACH_UM = 40
 export ECO_DATA_STEP_UM = 100
 export ECO_DATA_GROUP_UM = 30

@@ -37,9 +37,9 @@ named. Runs are recorded in `runs/runs.rst`.
 | tile cells | about 24,000 | 23,897 logic cells, 25,593 with ABC's buffers, at TAPS = 16 | tile sign-off `size`, 4228c3d |
 | top's own cells | about 12,000 | 10,383 at synthesis; 19,413 routed (fourth pass), among them 2,226 + 3,296 hold buffers from the tree stage, 183 from global route and 287 from the two ECO rounds | top sign-off `size` and check-targets, fourth pass |
 | tile utilization | 60% at start | 59.6% at start, 61.2% final | tile check-targets, 4228c3d |
-| channels | at most 12 um | 11.66 um and 10.8 um | top check-layout, fourth pass |
-| SLVT | at most 25% of cells | 0.0% in the tile, 1.0% at the top | check-targets, both levels (top fourth pass) |
-| gated flops | at least 90% | 99.4% in the tile, 91.9% of the top's own | check-targets, both levels (top fourth pass) |
+| channels | at most 12 um | 11.66 um and 10.8 um | top check-layout, fourth and fifth passes |
+| SLVT | at most 25% of cells | 0.0% in the tile, 1.0% at the top (190 of 19,411 cells on the fifth pass) | check-targets, both levels (top fourth and fifth passes) |
+| gated flops | at least 90% | 99.4% in the tile, 91.9% of the top's own | check-targets, both levels (top fourth and fifth passes) |
 | static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.11%; top passed on the fourth pass (1.10%, 7.7 mV, on the second; VSS was 2.73% in the first) | tile sign-off; top sign-off `ir` |
 | port register skew | within 62.5 ps of the mean | tile 35.3 ps; top 90.7 ps at SS on the fifth pass, 1 of 467 port registers over (`res_data[96]_reg`; 113.3 ps and 7 over on the fourth, passed on the third); the project's check across the tile pins reads 133.4 ps and fails | tile sign-off; top fifth pass, `clocks` and check-clock |
 | clock slew at TT | at most 60 ps | tile 30.8 ps; top 68.5 ps on 10 of 2,377 pins on the fifth pass (passed on the fourth, 256.5 ps on 38 pins on the third) | same |
