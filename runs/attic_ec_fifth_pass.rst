@@ -148,7 +148,7 @@ sign-off run: ``signoff run signoff/attic_ec.toml --only
 slack,electrical,clocks -j 12 --out build/signoff/attic_ec_pass5`` (about 8
 minutes). DRC, LVS, IR, the benches, mutants and the rest were not run on
 this pass's layout; the power ratios, the scan shift simulation and flat
-timing were not run on it either.
+timing were not run on it either; the scan shift simulation was (below).
 
 .. list-table::
    :header-rows: 1
@@ -215,6 +215,10 @@ continued onto a second line, which the check does not read; joined into
 one line, it gave ``floorplan check: 27 passed, 0 failed`` (channels 11.66
 and 10.80 um).
 
+``make scan-shift-top`` on this pass's netlist and the tile's:
+``scan shift attic_ec: 11 passed, 0 failed`` (28,585 flops on the chains,
+every flop of the netlist; 1,701 s).
+
 What is left
 ------------
 
@@ -222,5 +226,5 @@ What is left
   the register a tap on its gate's output net.
 - The clock moves: buffered nets only, or the slew counted; and a hold
   repair on the routed, extracted result, which a third round would give.
-- A whole sign-off run, the power ratios, the scan shift simulation and
-  flat timing on the next layout.
+- A whole sign-off run, the power ratios and flat timing on the next
+  layout.

@@ -91,8 +91,9 @@ Open, each listed in `signoff/pending` with its figure:
   6,830 endpoints, near registers whose clocks the second round moved; its
   hold repair timed the moved pins without their new wires.
 - Not run on the fifth pass's layout: the whole sign-off run (DRC, LVS, IR,
-  benches, mutants and the rest), `make power`, `make scan-shift-top` and
-  `make flat-timing`; their figures above and below are the fourth pass's.
+  benches, mutants and the rest), `make power` and `make flat-timing`; their
+  figures above and below are the fourth pass's. `make scan-shift-top` ran
+  on it: 11 passed, 0 failed.
 - Flat timing across both levels (`make flat-timing` on the fourth pass):
   setup is met in every mode and corner (+58.7 ps at func SS); hold misses
   by 18.6 ps at SS on input ports and by 15.4 ps at FF on input ports and
