@@ -93,13 +93,14 @@ $(B)/9_route.spef: $(B)/9_route.odb flow/scripts/extract.tcl
 # stopped pin's instance destroyed as well (eco_route.tcl); the pins in
 # ECO_ROUTE_UNROUTE are treated so from the start. ECO_ROUNDS = 2 runs a
 # second round on the first one's routed and extracted database, with the
-# level's ECO2_ENV settings.
+# level's ECO2_ENV settings, and ECO_ROUNDS = 3 a third on the second's,
+# with ECO3_ENV.
 ECO_ROUTE_RETRIES ?= 3
 # The ECO rounds' detailed routes run at ECO_ROUTE_THREADS (the level's
 # setting, else THREADS); a route repeats exactly only at the same count.
 ECO_ROUTE_THREADS ?= $(THREADS)
 ECO_ROUNDS ?= 1
-ECO_LAST := $(if $(filter 2,$(ECO_ROUNDS)),9_eco2,9_eco)
+ECO_LAST := $(if $(filter 3,$(ECO_ROUNDS)),9_eco3,$(if $(filter 2,$(ECO_ROUNDS)),9_eco2,9_eco))
 # 1: round, 2: database it starts from, 3: settings of the round
 define eco_round
 $(B)/$(1)_place.odb: $(B)/$(2).odb $(B)/$(2).spef flow/scripts/eco.tcl flow/scripts/open.tcl $(LIBS_FF) $(SDC) flow/settings/$(LEVEL).mk $(LIBS_SS) | $(B)/logs $(B)/reports
@@ -120,6 +121,9 @@ $(eval $(call eco_round,9_eco,9_route,))
 $(B)/9_eco.spef: $(B)/9_eco.odb flow/scripts/extract.tcl
 	EXTRACT_STAGE=9_eco $(OPENROAD) flow/scripts/extract.tcl > $(B)/logs/9_eco_extract.log 2>&1 || { tail -20 $(B)/logs/9_eco_extract.log; exit 1; }
 $(eval $(call eco_round,9_eco2,9_eco,$(ECO2_ENV)))
+$(B)/9_eco2.spef: $(B)/9_eco2.odb flow/scripts/extract.tcl
+	EXTRACT_STAGE=9_eco2 $(OPENROAD) flow/scripts/extract.tcl > $(B)/logs/9_eco2_extract.log 2>&1 || { tail -20 $(B)/logs/9_eco2_extract.log; exit 1; }
+$(eval $(call eco_round,9_eco3,9_eco2,$(ECO3_ENV)))
 $(eval $(call stage,10_final,$(B)/$(ECO_LAST).odb,final,$(LIBS_FF)))
 $(B)/10_final.odb: export FINAL_INPUT = $(ECO_LAST)
 

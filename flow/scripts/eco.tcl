@@ -345,6 +345,10 @@ if {$port_late > 0} {
   }
   set mean [expr {$sum / $count}]
   set radius [eco_setting ECO_PORT_RADIUS_UM 40]
+  # ECO_PORT_TAP_GATE: a late register that no net within reach brings
+  # nearer taps its clock gate's output net
+  set tap_gate [eco_setting ECO_PORT_TAP_GATE 0]
+  set eco_port_taps 0
   set wire_ps $::env(PORT_SKEW_WIRE_PS_PER_UM)
   set port_names {}
   set late {}
@@ -454,6 +458,83 @@ if {$port_late > 0} {
     foreach one $regs {
       dict set done [$one getName] 1
     }
+    if {$name eq "" && $tap_gate} {
+      # No net within reach: the chain's head (or the register) taps the
+      # output net of its branch's clock gate, next to the gate. On the
+      # fifth pass res_data[96]_reg, beside tile 9, hung on a chain whose
+      # first buffer legalisation had put 38 um off the line from the
+      # gate's tree root (the line runs over the tile); the register was
+      # 90.7 ps after the mean at SS, and no net of its branch lay within
+      # 40 um. The tapped wire runs over the tile on the upper layers.
+      # Predicted arrival: the gate net's loads' arrival, PORT_SKEW_TAP_PS
+      # for the buffer and PORT_SKEW_WIRE_PS_PER_UM for the wire from the
+      # gate to each register.
+      set head [lindex $heads end]
+      set gate ""
+      set up $head
+      for {set k 0} {$k < 20} {incr k} {
+        set pin_name [expr {[port_skew_is_buffer $up] ? "A" : "CLK"}]
+        set net [[$up findITerm $pin_name] getNet]
+        if {$net eq "NULL"} break
+        set up [eco_driver $net]
+        if {$up eq ""} break
+        if {[port_skew_is_gate $up]} {
+          set gate $up
+          break
+        }
+        if {![port_skew_is_buffer $up]} break
+      }
+      if {$gate ne ""} {
+        set gate_net [port_skew_output_net $gate]
+        set gate_arrival ""
+        foreach iterm [$gate_net getITerms] {
+          if {[$iterm isInputSignal]} {
+            set a [port_skew_input_arrival $iterm]
+            if {$a ne "" && ($gate_arrival eq "" || $a > $gate_arrival)} {
+              set gate_arrival $a
+            }
+          }
+        }
+        lassign [$gate getLocation] gx gy
+        lassign [eco_below $head $port_names] regs below
+        set cost 0.0
+        foreach one $regs {
+          lassign [$one getLocation] rx ry
+          set a [expr {$gate_arrival + $::env(PORT_SKEW_TAP_PS) + $wire_ps * (abs($rx - $gx) + abs($ry - $gy)) / $dbu}]
+          set cost [expr {max($cost, abs($a - $mean))}]
+        }
+        set worst [expr {$best eq "" ? abs($value - $mean) : [lindex $best 0]}]
+        if {$gate_arrival ne "" && $cost < $worst - 5.0} {
+          set pin_name [expr {[port_skew_is_buffer $head] ? "A" : "CLK"}]
+          set source [[$head findITerm $pin_name] getNet]
+          set pin [get_pins "[$head getName]/$pin_name"]
+          disconnect_pin [get_nets [$source getName]] $pin
+          connect_pin [get_nets [$gate_net getName]] $pin
+          if {[port_skew_is_buffer $head]} {
+            set tap_buffer $head
+          } else {
+            incr eco_clock_count
+            insert_buffer -buffer_cell $clock_buffer -net [get_nets [$gate_net getName]] -load_pins [list $pin] \
+              -buffer_name eco_clock_buffer_$eco_clock_count -net_name eco_clock_net_$eco_clock_count
+            set tap_buffer [eco_driver [[$head findITerm $pin_name] getNet]]
+            if {$tap_buffer eq "" || $tap_buffer eq $gate} {
+              error "eco: no buffer was inserted on [$gate_net getName]"
+            }
+          }
+          $tap_buffer setLocation $gx $gy
+          $tap_buffer setPlacementStatus PLACED
+          lappend eco_extra_nets [$source getName] [$gate_net getName]
+          foreach one $regs {
+            dict set done [$one getName] 1
+          }
+          incr eco_port_moves
+          incr eco_port_taps
+          puts [format "eco: %s taps %s through %s: %d port registers from %.1f to %.1f ps off the mean (predicted)" \
+            [$head getName] [$gate_net getName] [$tap_buffer getName] [llength $regs] $worst $cost]
+          continue
+        }
+      }
+    }
     if {$name eq ""} {
       puts [format "eco: port register %s stays %+.1f ps from the mean: no clock net within %s um brings it nearer" \
         [$reg getName] [expr {$value - $mean}] $radius]
@@ -468,7 +549,78 @@ if {$port_late > 0} {
     puts [format "eco: %s/%s moves from %s to %s: %d port registers from %.1f to %.1f ps off the mean (predicted, shift %+.1f ps)" \
       [$head getName] $pin_name [$source getName] $name [llength $regs] $worst $cost $shift]
   }
-  puts "eco: $eco_port_moves clock pins moved for late port registers"
+  puts "eco: $eco_port_moves clock pins moved for late port registers, $eco_port_taps of them onto a clock gate's output net"
+}
+
+# 1d. Clock pin slew. The fifth pass's second round moved ten registers
+# onto their clock gate's own output net (an ICGx1 that drove only its
+# tree's root buffer), where their clock pins read 104.7 ps of slew at SS
+# and 68.5 ps at TT, against 60 (the other clock pins: 56.0 ps at SS at
+# most). Where ECO_CLOCK_PIN_SLEW_PS is set, each clock net with a
+# register's clock pin over it at a loaded corner gets a clock buffer
+# (ECO_CLOCK_PIN_BUFFER) beside the net's driver, which then drives the
+# net's registers; the net's buffers and gates keep their wire, and the
+# driver (the gate, a weak cell) sees a short wire.
+set pin_slew [eco_setting ECO_CLOCK_PIN_SLEW_PS 0]
+set eco_pin_buffers 0
+if {$pin_slew > 0} {
+  set slow_nets {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew] || $slew <= $pin_slew} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {![regexp {^(DFF|SDF|ASYNC_DFF)} [[[$iterm getInst] getMaster] getName]]} continue
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      dict set slow_nets [$net getName] [format %.1f $slew]
+    }
+  }
+  set pin_buffer [eco_setting ECO_CLOCK_PIN_BUFFER BUFx12_ASAP7_75t_L]
+  dict for {name slew} $slow_nets {
+    set net [$block findNet $name]
+    set pins {}
+    set cx 0
+    set cy 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {![regexp {^(DFF|SDF|ASYNC_DFF)} [[[$iterm getInst] getMaster] getName]]} continue
+      lappend pins [eco_pin $iterm]
+      lassign [eco_xy $iterm] x y
+      incr cx $x
+      incr cy $y
+    }
+    if {![llength $pins]} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} continue
+    lassign [eco_xy $driver] dx dy
+    set cx [expr {$cx / [llength $pins]}]
+    set cy [expr {$cy / [llength $pins]}]
+    incr eco_clock_count
+    insert_buffer -buffer_cell $pin_buffer -net [get_nets $name] -load_pins $pins \
+      -buffer_name eco_clock_buffer_$eco_clock_count -net_name eco_clock_net_$eco_clock_count
+    set new_buffer ""
+    set new_net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+    foreach iterm [$new_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set new_buffer [$iterm getInst]
+      }
+    }
+    if {[$new_net getName] eq $name || $new_buffer eq ""} {
+      error "eco: no buffer was inserted on $name"
+    }
+    $new_buffer setLocation $dx $dy
+    $new_buffer setPlacementStatus PLACED
+    lappend eco_extra_nets $name
+    incr eco_pin_buffers
+    puts [format "eco: clock net %s: %d registers up to %s ps of clock slew, %.0f um from the driver on average, take %s" \
+      $name [llength $pins] $slew [expr {(abs($cx - $dx) + abs($cy - $dy)) / $dbu}] [$new_buffer getName]]
+  }
+  puts "eco: $eco_pin_buffers clock buffers for clock pins over $pin_slew ps of slew"
 }
 
 # 1c. Long data nets. repair_design buffers on its own estimate of the

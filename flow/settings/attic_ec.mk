@@ -132,7 +132,7 @@ ECO_ROUTE_UNROUTE = u_hub.pole_table\[170\]_reg/D pole_load\[6\]_reg/SI
 # stage's parasitics), without new clock buffers, and with hold repair
 # and setup repair that keep 15 ps of setup (without, hold repair left +0.2 ps on the
 # second round's parasitics).
-ECO_ROUNDS = 2
+ECO_ROUNDS = 3
 # The top's ECO routes run at 14 threads, the rest of the flow at THREADS:
 # on a 2 GHz machine the tile's detailed route took 14 minutes at 8 threads
 # (8.5 in its record) and the top's about 1.6 times its record too.
@@ -150,6 +150,19 @@ ECO_ROUTE_THREADS = 14
 # first round is left as it was on the fourth pass, whose detailed route is
 # known to run through with the two stop pins unrouted.
 ECO2_ENV = ECO_CLOCK_REACH_UM=0 SETUP_MARGIN_PS=15 ECO_HOLD_SETUP_MARGIN_PS=15 ECO_PORT_LATE_PS=45 ECO_PORT_RADIUS_UM=40 ECO_DATA_SLEW_PS=300
+# The fifth pass (two rounds) left three items at sign-off: res_data[96]_reg
+# 90.7 ps after the mean at SS (96.0 on the second round's extraction,
+# where the next port register read 54.2), with no clock net of its branch
+# within 40 um; ten registers that the second round moved onto their clock
+# gate's output net at 104.7 ps of clock slew at SS (68.5 at TT, against
+# 60; no other clock pin over 56.0 at SS); and hold -9.8 ps at FF on five
+# endpoints beside the moved registers, which the second round's hold
+# repair timed on the first round's parasitics. A third round on the
+# second's extracted wires lets a register later than 60 ps tap its clock
+# gate's output net (ECO_PORT_TAP_GATE), buffers the registers of clock
+# nets over 70 ps of clock slew (ECO_CLOCK_PIN_SLEW_PS), and repairs hold
+# on the routed wires of the second round's moves.
+ECO3_ENV = ECO_CLOCK_REACH_UM=0 SETUP_MARGIN_PS=15 ECO_HOLD_SETUP_MARGIN_PS=15 ECO_PORT_LATE_PS=60 ECO_PORT_RADIUS_UM=40 ECO_PORT_TAP_GATE=1 ECO_CLOCK_PIN_SLEW_PS=70 ECO_DATA_SLEW_PS=300
 export ECO_DATA_REACH_UM = 40
 export ECO_DATA_STEP_UM = 100
 export ECO_DATA_GROUP_UM = 30
