@@ -24,19 +24,24 @@ three survivors cannot be reached from the top's ports.
      - edges and settling phases in run ``tails``
      - 28 of 30
      - 19 of 20
+   * - ``--only mutants -j 4`` at e8e5872, 2026-12-24
+     - the same bench, on the frozen RTL
+     - 28 of 30
+     - 19 of 20
 
-Both later runs were made with ``signoff run signoff/attic_ec.toml``. The
-last one reports:
+The last three runs were made with ``signoff run signoff/attic_ec.toml``.
+The last one reports:
 
 .. code-block:: text
 
    all      93.333 % (at least 85), 28 of 30 caught (2 others proved
             equivalent, 2 set aside)
-   control  95 % (at least 70), 19 of 20 caught (8 others proved
+   control  95 % (at least 70), 19 of 20 caught (6 others proved
             equivalent, 6 set aside)
 
-Its item ``pending/*`` fails only because the row ``attic_ec:mutants`` in
-signoff/pending no longer covers a failure.
+The run at cdc1ca6 gave the same rates with 8 proved equivalent in control
+logic. Its item ``pending/*`` failed only because the row
+``attic_ec:mutants`` in signoff/pending no longer covered a failure.
 
 Earlier runs
 ------------
@@ -87,7 +92,8 @@ runs took 12.4 s together in the last run.
 Survivors
 ---------
 
-These three cannot change any port of the top:
+The run at e8e5872 leaves three survivors, and none of them can change any
+port of the top:
 
 - Mutant 21 clears the FIR carry-save sum of tile 2 to 2 instead of 0. After
   reset the datapath clock stops until a wake, whose first edge clears again,
@@ -100,10 +106,27 @@ These three cannot change any port of the top:
   state uses one set of powers, so abs(w) <= (15 (2^28 + 2^11 (a + a2 + a3))
   + 2^16) / (2^17 - a4), at most 7,864,473 LSB below 2^23. The sum never
   leaves 24 bits, and the saturation never acts.
-- Mutant 123 holds the bank clock of tile 15 always on. The update steps are
-  loaded together with the update flag and masked by the same clock enable,
-  so they are 0 in every cycle without an update, and an extra bank edge
-  loads the register with its own value.
+- Mutant 121 leaves the sign register of tile 0, section 1 (``sign_q``, the
+  sign of w carried to the cycle of its update) out of the clear, so the
+  register holds the signs of the old state for five datapath cycles after
+  a clear. It feeds only the numerator update, and no update is made that
+  soon after a clear. A wake clears in the first cycle of WAKE, and the
+  sequencer holds `ctl_freeze` high for all 64 cycles of WAKE. The copies of
+  `ctl_clk_en` and `ctl_freeze` beside each tile load together, so a tile's
+  first update comes at least 64 datapath cycles after its clear (Attic-EC
+  interface, Mode sequencer and Adaptation). A reset clears w in its first
+  cycle and lasts at least 64 cycles with the datapath clock running, so the
+  register holds zeros when it ends, and the port then stays idle until a
+  MODE write wakes it. Run ``wake`` already checks this rule at the ports,
+  with a NUM read inside the first wake window. The mutant could be seen
+  only at the tile's own ports, where `ctl_freeze` can fall within five
+  cycles of the gate opening.
+
+The third survivor of the run at cdc1ca6 was mutant 123, which the draw at
+e8e5872 does not hold. It held the bank clock of tile 15 always on. The
+update steps are loaded together with the update flag and masked by the same
+clock enable, so they are 0 in every cycle without an update, and an extra
+bank edge loads the register with its own value.
 
 The saturation of mutant 22 is also the only miss in coverage.
 
