@@ -219,6 +219,36 @@ and 10.80 um).
 ``scan shift attic_ec: 11 passed, 0 failed`` (28,585 flops on the chains,
 every flop of the netlist; 1,701 s).
 
+Whole sign-off run of the fifth pass
+------------------------------------
+
+Run afterwards, in the next session, on the same layout and the same
+commit's flow (b173729), alongside the third ECO round
+(``runs/attic_ec_sixth_pass.rst``), which shared the machine's cores with
+it: ``signoff run signoff/attic_ec.toml -j 10 --out
+build/signoff/attic_ec_pass5full`` (not recorded with ``--record``; about
+1 h 35 min, of which DRC took 5,240 s)::
+
+   PASS  electrical   13 of 13 items passed, 643 s
+   OPEN  slack        28 of 30 items passed, 645 s
+           fail hold/func/FF: -0.009778 ns (at least 0), res_data[42]_reg/QN to pair_tile[3].u_port_registers.res_valid_reg/SI; 5 of 6830 endpoints miss
+   OPEN  clocks       11 of 16 items passed, 937 s
+           fail port_skew/func/SS/clk: 0.090666 ns (at most 0.0625), res_data[96]_reg/CLK at 0.957, mean 0.8664; 1 of 467 port registers over
+           fail slew/func/TT: 68.452 ps (at most 60), pair_tile[8].tile_adc_data[5]_reg/CLK; 10 of 2377 pins over
+   PASS  lvs          7 of 7 items passed, 1314 s
+   PASS  ir           2 of 2 items passed, 1771 s
+   PASS  routing      6 of 6 items passed, 2342 s
+   PASS  mutants      2 of 2 items passed, 2761 s
+   PASS  drc          3 of 3 items passed, 5240 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF OPEN attic_ec (not signed off): 28 passed; open: slack, clocks; not applicable: frozen, antenna, rebuilt, faults
+
+Every other check passed (lock, size, design, structure, equiv, rtl, bench,
+coverage, gatesim, crossings, grid, parasitics, placement, corners, macros,
+power, exceptions, constrained, sdc, levels, goals); only the two open
+items above stood, with the figures of the partial runs. The mutants check
+passed with the survivors 21, 22 and 121 that ``runs/mutants.rst`` covers.
+
 What is left
 ------------
 
