@@ -142,3 +142,46 @@ and the tile's own insertion of 299.1 ps), and its latest is a top register
 at 1,039.9 ps among the 1,028 at the ports and tile pins. The tiles' clock
 pins spread from 485.3 ps to 671.4 ps (tile 15), which none of the ECO
 rounds changes, since they leave the tiles' clock wires as routed.
+
+``make LEVEL=attic_ec power`` on the signed-off tile and this layout::
+
+   workload        105.115        6.492      111.607       100.0%
+   partial          30.425        4.948       35.374        31.7%
+   idle              5.394        4.459        9.853         8.8%
+   pass: partial at SS is 31.7% of full load, limit 40.0%
+   pass: idle at SS is 8.8% of full load, limit 15.0%
+   power check: PASS
+
+At TT the ratios are 29.8% and 6.3% of 137.393 mW, the fourth pass's
+figures to the printed digit.
+
+``make LEVEL=attic_ec flat-timing`` on this run's netlist and parasitics and
+the tile's (438,150 cells, no net without parasitics)::
+
+   flat_timing func SS: setup WNS 60.7 TNS 0.0, hold WNS -18.5 TNS -75.1 ps, ...: FAIL (hold in ports)
+   flat_timing func FF: setup WNS 302.3 TNS 0.0, hold WNS -11.5 TNS -401.4 ps, ...: FAIL (hold in ports, top to tile, tile to top)
+   flat_timing shift SS: setup WNS 476.5 TNS 0.0, hold WNS -18.5 TNS -75.1 ps, ...: FAIL (hold in ports)
+   flat_timing shift FF: setup WNS 784.8 TNS 0.0, hold WNS -11.5 TNS -401.4 ps, ...: FAIL (hold in ports, top to tile, tile to top)
+
+The worst hold paths at FF are ``adc_data[131]`` to
+``pair_tile[13].tile_adc_data[1]_reg/D`` (-11.5 ps),
+``pair_tile[13].tile_reset_q_reg`` to ``pair_tile[13].u_tile/control.reset_n_reg``
+(-4.4 ps) and ``pair_tile[8].u_tile/res_data[10]_reg`` to
+``res_data[106]_reg`` (-2.4 ps); nothing misses inside the tiles. The flat
+input budgets count from the mean over all 28,252 registers (497.7 ps at
+FF), where sign-off counts from the top's 2,044 (522.9 ps), so the input
+ports read about 25 ps tighter flat. The misses between the top and the
+tiles are the tile views' difference from flat timing. Both stay open
+under ``flat_timing`` in ``signoff/pending``.
+
+``make scan-shift-top`` on this layout: ``scan shift attic_ec: 11 passed, 0
+failed`` (28,585 flops, 1,626 s).
+
+What is left
+------------
+
+- The project's measure of port register skew across the tile pins
+  (133.6 ps against 62.5), which the tiles' clock pins, spread from 485.3
+  to 671.4 ps, decide.
+- Flat-timing hold on input ports and across the tile pins, as above.
+- The release run (``signoff run --release``) was not run.

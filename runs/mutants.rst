@@ -152,3 +152,8 @@ Coverage
 The line and branch missed are the state's saturation in the tail section
 (the ``else`` of ``total_fits``), which the bound under mutant 22 keeps
 unreachable.
+
+The sixth pass's whole sign-off run (``signoff run signoff/attic_ec.toml
+--record -j 10`` at e8e5872) counts one point more of each, 543 of 544 lines
+(99.8 %) and 244 of 245 branches (99.6 %), with the same two misses
+(``rtl/ec_iir_section.v`` lines 210 and 213).

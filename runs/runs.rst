@@ -186,3 +186,14 @@ the deck. Commits name the tree that the run was made on.
      - 402.624 x 365.040 um die
      - RTL 31f1f01, flow f8eef25
      - `Fifth pass: both levels rebuilt from the RTL <attic_ec_fifth_pass.rst>`_
+   * - top, sixth pass
+     - attic_ec
+     - three ECO rounds, GDS, whole sign-off: ``SIGNOFF PASS``
+     - +16.4 (SS)
+     - 0
+     - +6.7 (FF)
+     - 0
+     - 0 router violations; deck passed on 304 of 1,517 windows
+     - 402.624 x 365.040 um die
+     - RTL 31f1f01, flow e8e5872
+     - `Sixth pass: a third ECO round <attic_ec_sixth_pass.rst>`_

@@ -9,15 +9,13 @@ mode sequencers, the shared pole engine and the port registers.
 
 ![attic_ec routed, fill left out: sixteen tiles in a 4 x 4 array, the top's logic along the west edge and the middle channel, the monitor keep-out hatched at the south-west](runs/attic_ec_final.png)
 
-The tile is signed off (`SIGNOFF PASS`, again on its rebuild from the RTL).
-The top is routed to GDS in five passes and is not signed off. The fourth
-pass, with a whole sign-off run, passed timing at every corner and mode and
-left seven port registers late on their clocks and three data pins over the
-slew limit. The fifth pass, rebuilt from the RTL with a second ECO round for
-those two items, passes data slew and leaves one port register late, ten
-clock pins over the clock slew limit and five hold endpoints missing by up
-to 9.8 ps at FF; only sign-off's slack, electrical and clocks checks were
-run on it. The open items are listed in `signoff/pending` and below.
+Both levels are signed off. The tile ends `SIGNOFF PASS` (again on its
+rebuild from the RTL), and the top ends `SIGNOFF PASS attic_ec: 29 passed`
+on its sixth pass, after three ECO rounds on the routed database
+(`runs/attic_ec_sixth_pass.rst`). The project's own checks leave three
+items open, listed in `signoff/pending` and below: the port register skew
+measured across the tile pins, hold on input ports in flat timing, and the
+locked cell limits, which misstate the requirements.
 
 RTL freeze: the RTL is frozen at commit 31f1f01. Later RTL changes need a
 reason from a report, a review or a failing test, named in the commit
@@ -30,24 +28,24 @@ named. Runs are recorded in `runs/runs.rst`.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| core clock | 800 MHz (1.25 ns) | tile: setup slack +155.6 ps at SS; top: met, +17.1 ps at SS on the fifth pass (+12.6 on the fourth, -99.5 on the third) | tile whole sign-off at 4228c3d and its rebuild at f8eef25; top fifth pass (`slack`), RTL 31f1f01, flow f8eef25 |
-| hold | no violation at any corner | tile: +6.7 ps at FF; top: -9.8 ps at FF on 5 of 6,830 endpoints on the fifth pass (met at every corner on the fourth, -49.8 ps at FF on the third) | same |
+| core clock | 800 MHz (1.25 ns) | tile: setup slack +155.6 ps at SS; top: +16.4 ps at SS on the sixth pass (+17.1 on the fifth, +12.6 on the fourth) | tile whole sign-off at 4228c3d and its rebuild at f8eef25; top sixth pass, whole sign-off, RTL 31f1f01, flow e8e5872 |
+| hold | no violation at any corner | tile: +6.7 ps at FF; top: +6.7 ps at FF on the sixth pass (-9.8 ps on 5 endpoints on the fifth) | same |
 | throughput | 12.8 Gsample/s | 12.8 (`bench_gsamples_per_s`, top workload on RTL) | top sign-off bench, 31f1f01 |
 | latency | 4 cycles adc_ to res_ | 4 (`bench_latency_cycles`) | same |
 | tile cells | about 24,000 | 23,897 logic cells, 25,593 with ABC's buffers, at TAPS = 16 | tile sign-off `size`, 4228c3d |
-| top's own cells | about 12,000 | 10,383 at synthesis; 19,413 routed (fourth pass), among them 2,226 + 3,296 hold buffers from the tree stage, 183 from global route and 287 from the two ECO rounds | top sign-off `size` and check-targets, fourth pass |
+| top's own cells | about 12,000 | 10,383 at synthesis (9,608 without buffers and ties); 19,446 routed on the sixth pass, among them 2,226 + 3,296 hold buffers from the tree stage, 183 from global route and the ECO rounds' hold buffers (19,413 with two rounds on the fourth pass) | top sign-off `size` and check-targets, sixth pass |
 | tile utilization | 60% at start | 59.6% at start, 61.2% final | tile check-targets, 4228c3d |
-| channels | at most 12 um | 11.66 um and 10.8 um | top check-layout, fourth and fifth passes |
-| SLVT | at most 25% of cells | 0.0% in the tile, 1.0% at the top (190 of 19,411 cells on the fifth pass) | check-targets, both levels (top fourth and fifth passes) |
-| gated flops | at least 90% | 99.4% in the tile, 91.9% of the top's own | check-targets, both levels (top fourth and fifth passes) |
-| static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.11%; top passed on the fourth pass (1.10%, 7.7 mV, on the second; VSS was 2.73% in the first) | tile sign-off; top sign-off `ir` |
-| port register skew | within 62.5 ps of the mean | tile 35.3 ps; top 90.7 ps at SS on the fifth pass, 1 of 467 port registers over (`res_data[96]_reg`; 113.3 ps and 7 over on the fourth, passed on the third); the project's check across the tile pins reads 133.4 ps and fails | tile sign-off; top fifth pass, `clocks` and check-clock |
-| clock slew at TT | at most 60 ps | tile 30.8 ps; top 68.5 ps on 10 of 2,377 pins on the fifth pass (passed on the fourth, 256.5 ps on 38 pins on the third) | same |
-| data slew at SS | at most 320 ps | tile passes; top passes on the fifth pass (328.3 ps, 3 pins over, on the fourth; 13 on the third) | tile sign-off; top fifth pass, `electrical` |
-| idle power | at most 15% of full load | 8.8% at SS (9.86 of 111.61 mW), 6.3% at TT (8.69 of 137.40 mW) | `make power` on the signed-off tile and the fourth pass's top |
+| channels | at most 12 um | 11.66 um and 10.8 um | top check-layout, fourth to sixth passes |
+| SLVT | at most 25% of cells | 0.0% in the tile, 1.0% at the top (190 of 19,446 cells on the sixth pass) | check-targets, both levels (top sixth pass) |
+| gated flops | at least 90% | 99.4% in the tile, 91.9% of the top's own (2,184 of 2,377) | check-targets, both levels (top sixth pass) |
+| static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.11%; top 1.11% (VSS, 7.74 mV) and 1.09% (VDD) on the sixth pass | tile sign-off; top sign-off `ir`, sixth pass |
+| port register skew | within 62.5 ps of the mean | tile 35.3 ps; top 55.3 ps at SS, 41.3 at TT, 38.0 at FF on the sixth pass, none of 467 over (90.7 ps and 1 over on the fifth); the project's check across the tile pins reads 133.6 ps and fails | tile sign-off; top sixth pass, `clocks` and check-clock |
+| clock slew at TT | at most 60 ps | tile 30.8 ps; top 51.4 ps on the sixth pass (68.5 ps on 10 pins on the fifth) | tile sign-off; top sixth pass, `clocks` |
+| data slew at SS | at most 320 ps | tile passes; top 299.4 ps on the sixth pass (328.3 ps, 3 pins over, on the fourth) | tile sign-off; top sixth pass, `electrical` |
+| idle power | at most 15% of full load | 8.8% at SS (9.86 of 111.61 mW), 6.3% at TT (8.69 of 137.40 mW) | `make power` on the signed-off tile and the sixth pass's top (the same figures as on the fourth) |
 | partial power | at most 40% of full load | 31.7% at SS (35.38 mW), 29.8% at TT (41.01 mW) | same |
-| workload power at TT | reported | tile 8.26 mW; whole design 138.51 mW, each tile counted with its own run | tile and top (fourth pass) sign-off `power` |
-| sign-off | SIGNOFF PASS at both levels | tile `SIGNOFF PASS` (whole run, again on the rebuild); top not signed off: on the fourth pass's whole run slack, DRC, LVS, IR and the rest passed, with clocks and electrical open; on the fifth pass electrical passes, clocks and slack (hold) fail, and the other checks were not run | `runs/ec_tile_signoff.rst`, `runs/attic_ec_fourth_pass.rst`, `runs/attic_ec_fifth_pass.rst` |
+| workload power at TT | reported | tile 8.26 mW; whole design 138.51 mW, each tile counted with its own run | tile and top (sixth pass) sign-off `power` |
+| sign-off | SIGNOFF PASS at both levels | tile `SIGNOFF PASS` (whole run, again on the rebuild); top `SIGNOFF PASS attic_ec: 29 passed` on the sixth pass. Its DRC deck ran on 304 of the die's 1,517 windows, as sign-off draws them | `runs/ec_tile_signoff.rst`, `runs/attic_ec_sixth_pass.rst` |
 
 ## What is closed and what is open
 
@@ -63,41 +61,34 @@ Closed:
   99.8% and 99.6%) and mutants (tile 30 of 30 and 20 of 20, top 28 of 30
   and 19 of 20) in CI.
 - The power ratios on the final layouts (`make power`: idle 8.8% and partial
-  31.7% of the workload at SS on the fourth pass; the activity has zero
+  31.7% of the workload at SS on the sixth pass; the activity has zero
   delay, so glitch power is left out).
-- The top's setup and hold at every corner and mode, and its clock pin
-  slew, on the fourth pass (after two routed-database ECO rounds); its data
-  slew on the fifth pass.
+- The top, signed off whole on its sixth pass (`SIGNOFF PASS attic_ec: 29
+  passed`), after three routed-database ECO rounds. The third round let
+  `res_data[96]_reg` tap its clock gate's output net, buffered the ten
+  clock pins that the second round had left at 68.5 ps of slew at TT, and
+  repaired hold on the second round's routed wires
+  (`runs/attic_ec_sixth_pass.rst`). `make scan-shift-top` on this layout:
+  11 passed, 0 failed.
 - The four-state reset run (`make reset-x`), the target checks
   (`make check-targets`) and the flat timing check (`make flat-timing`),
   each with a negative target that is seen to fail.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- The top's port registers (fifth pass): `res_data[96]_reg` arrives
-  90.7 ps from the mean at SS (79.5 at TT, 73.2 at FF), against 62.5; 1 of
-  467 (7, up to 113.3 ps, on the fourth pass). The fourth pass's first ECO
-  round had put clock buffer chains on long clock wires, which cured the
-  clock pin slew and made already-late registers later; the fifth pass's
-  second round moved 30 clock pins of late port registers to earlier clock
-  nets nearby. `res_data[96]_reg` found none within 40 um: its chain's first
-  buffer was legalised 38 um off the line, which runs over a tile
-  (`runs/attic_ec_fifth_pass.rst`). The project's own measure across the
-  tile pins (`make check-clock`) reads 133.4 ps against 62.5.
-- The top's clock pin slew (fifth pass): 68.5 ps at TT on 10 of 2,377 pins
-  against 60, the tile 8 `tile_adc_data` registers that the second round
-  moved onto their clock gate's unbuffered output net.
-- The top's hold (fifth pass): -9.8 ps at FF in func and shift on 5 of
-  6,830 endpoints, near registers whose clocks the second round moved; its
-  hold repair timed the moved pins without their new wires.
-- Not run on the fifth pass's layout: the whole sign-off run (DRC, LVS, IR,
-  benches, mutants and the rest), `make power` and `make flat-timing`; their
-  figures above and below are the fourth pass's. `make scan-shift-top` ran
-  on it: 11 passed, 0 failed.
-- Flat timing across both levels (`make flat-timing` on the fourth pass):
-  setup is met in every mode and corner (+58.7 ps at func SS); hold misses
-  by 18.6 ps at SS on input ports and by 15.4 ps at FF on input ports and
-  between the top and the tiles; nothing misses inside the tiles. Flat, the
+- The project's own measure of port register skew across the tile pins
+  (`make check-clock`, sixth pass) reads 133.6 ps against 62.5. It spans
+  from tile 2's port registers (784.4 ps, the tile's clock pin at 485.3 ps
+  and its own insertion of 299.1 ps) to a top register at 1,039.9 ps. The
+  tiles' clock pins spread from 485.3 to 671.4 ps. Sign-off's own measure,
+  over the top's 467 port registers, passes at 55.3 ps.
+- Flat timing across both levels (`make flat-timing` on the sixth pass):
+  setup is met in every mode and corner (+60.7 ps at func SS); hold misses
+  by 18.5 ps at SS on input ports (`adc_data[138]` to
+  `pair_tile[13].tile_adc_data[8]_reg/D`) and by 11.5 ps at FF on input
+  ports, 4.4 ps from the top to the tiles and 2.4 ps from the tiles to the
+  top (-18.6 and -15.4 ps on the fourth pass); nothing misses inside the
+  tiles. Flat, the
   input budgets count from a mean that includes the tiles' registers, about
   25 ps earlier than sign-off's.
 - The locked limits give `cells = 48000` for the tile and `cells = 24000`
@@ -131,12 +122,13 @@ top's synthesis with its early sign-off run.
 in full on the tile and then the top, and then the project's own checks
 (`flow/signoff.sh`). It runs outside CI: at 8 threads the tile took about
 25 minutes to GDS and the top about two hours to its detailed route, then
-about 45 minutes for each of its two ECO rounds' detailed routes (more where
-a route stops on DRT-1231 and runs again); their whole sign-off runs take 8
-and 44 minutes. On a 2.0 GHz machine the detailed routes took 2.3 (tile,
+about 45 minutes for each of its ECO rounds' detailed routes (three rounds;
+more where a route stops on DRT-1231 and runs again); their whole sign-off
+runs take 8 and 44 minutes. On a 2.0 GHz machine the detailed routes took 2.3 (tile,
 19:43) to 2.8 times (top, 1:58:25) as long, and the tile's sign-off run 14
 minutes; the top's ECO routes run at 14 threads there
-(`ECO_ROUTE_THREADS`). The fifth pass rebuilt both levels from the RTL,
+(`ECO_ROUTE_THREADS`), where the third round's route took 1:17:34 and the
+top's whole sign-off run 1 h 17 min at 10 cores. The fifth pass rebuilt both levels from the RTL,
 stage by stage rather than as `make signoff`; that found and mended a
 Makefile fault that stopped a build from the RTL at the top's floorplan
 (`runs/attic_ec_fifth_pass.rst`).
