@@ -120,7 +120,10 @@ top's synthesis with its early sign-off run.
 
 `make signoff` rebuilds both levels from the RTL to GDS, runs `signoff run`
 in full on the tile and then the top, and then the project's own checks
-(`flow/signoff.sh`). It runs outside CI: at 8 threads the tile took about
+(`flow/signoff.sh`). Steps that read nothing of each other run side by side:
+the tile's sign-off run beside the top's layout, and the top's sign-off run
+(then flat timing, which reads its netlists and parasitics) beside the own
+checks; each lane logs to `build/signoff_lanes/`. It runs outside CI: at 8 threads the tile took about
 25 minutes to GDS and the top about two hours to its detailed route, then
 about 45 minutes for each of its ECO rounds' detailed routes (three rounds;
 more where a route stops on DRT-1231 and runs again); their whole sign-off
