@@ -11,8 +11,11 @@
 # ends.
 set -u
 cd "$(dirname "$0")/.."
-threads=${THREADS:-8}
-jobs=${SIGNOFF_JOBS:-$threads}
+# The layouts of record were built at 8 threads (the top's ECO routes at
+# their own pinned count), and placement and routing repeat exactly only at
+# the same count: make's exported THREADS (6, for CI) is not used here.
+threads=${SIGNOFF_THREADS:-8}
+jobs=${TOP_SIGNOFF_JOBS:-$threads}
 check_threads=${CHECK_THREADS:-6}
 # beside the top layout's threads
 tile_jobs=${TILE_SIGNOFF_JOBS:-6}
