@@ -37,3 +37,13 @@ load_ff = 4.0
 what = "unread_input"
 names = ["cfg_wdata[16]", "cfg_wdata[17]"]
 reason = "the tile's registers take cfg_wdata[15:0]; the two upper bits of the ring's data field serve only the top's pole registers"
+
+# The hand-off views committed for chip integration (make handoff) equal the
+# ones that this build wrote.
+[[rebuilt]]
+committed = "views/ec_tile/ec_tile_*.lib"
+built = "build/ec_tile/ec_tile_*.lib"
+
+[[rebuilt]]
+committed = "views/ec_tile/ec_tile.lef"
+built = "build/ec_tile/ec_tile.lef"

@@ -225,7 +225,11 @@ set status [catch {
     foreach class $classes {
       set worst($class) ""
       set endpoints($check,$class) 0
+      set failing($check,$class) 0
     }
+    # every failing endpoint outside the ports, with its class, for repair
+    set failing_file [open $reports/failing_$check.rpt w]
+    puts $failing_file [format "%-12s %9s  %s" class slack_ps path]
     foreach name $tile_names {
       set inside($check,$name) ""
     }
@@ -246,6 +250,12 @@ set status [catch {
       }
       set slack [sta::time_sta_ui [$path_end slack]]
       incr endpoints($check,$class)
+      if {$slack < 0} {
+        incr failing($check,$class)
+        if {$class ne "ports"} {
+          puts $failing_file [format "%-12s %9.2f  %s" $class $slack [path_text $path_end]]
+        }
+      }
       if {$worst($class) eq "" || $slack < [lindex $worst($class) 0]} {
         set worst($class) [list $slack $path_end]
       }
@@ -253,6 +263,7 @@ set status [catch {
         set inside($check,$to) $slack
       }
     }
+    close $failing_file
     foreach class $classes {
       set slack_of($check,$class) ""
       if {$worst($class) ne ""} {
@@ -268,7 +279,7 @@ set status [catch {
   foreach class $classes {
     set line [format %-12s $class]
     foreach check {setup hold} {
-      append line [format " %s %6d endpoints, worst %8s" $check $endpoints($check,$class) [slack_text $slack_of($check,$class)]]
+      append line [format " %s %6d endpoints, %d failing, worst %8s" $check $endpoints($check,$class) $failing($check,$class) [slack_text $slack_of($check,$class)]]
       if {$slack_of($check,$class) ne ""} {
         append line " ($path_of($check,$class))"
       }
