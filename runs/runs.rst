@@ -197,3 +197,25 @@ the deck. Commits name the tree that the run was made on.
      - 402.624 x 365.040 um die
      - RTL 31f1f01, flow e8e5872
      - `Sixth pass: a third ECO round <attic_ec_sixth_pass.rst>`_
+   * - release bars, both levels
+     - ec_tile, attic_ec
+     - ``signoff run --release`` on the sixth pass: ``SIGNOFF PASS ec_tile: 28 passed``, ``SIGNOFF PASS attic_ec: 30 passed``
+     - +155.6 (tile), +16.4 (top)
+     - 0
+     - +6.7 (FF), both
+     - 0
+     - deck passed (tile on 36 of 64 windows, top on 304 of 1,517)
+     - unchanged
+     - layouts 227e871, configuration 1441805 (top)
+     - `Release runs <release_runs.rst>`_
+   * - one-command rebuild from a clean clone
+     - ec_tile, attic_ec
+     - ``make signoff`` at 1441805: tile to views and sign-off (``SIGNOFF PASS``), top to global route; the rest not reached in this session
+     - tile as signed off; top not yet timed
+     - not read
+     - not read
+     - top's global route as signed off (logs equal)
+     - tile GDS equal by ``strmcmp``
+     - unchanged
+     - 1441805
+     - `Release runs <release_runs.rst>`_

@@ -1,0 +1,129 @@
+Release runs: sign-off's release bars on both levels, and the one-command rebuild from a clean checkout
+======================================================================================================
+
+Three runs on the signed-off layouts of the sixth pass
+(``runs/attic_ec_sixth_pass.rst``) and one rebuild of both levels from a
+clean checkout. Times are on this machine (15 cores at 2.0 GHz, 47 GB).
+
+Sign-off's release bars
+-----------------------
+
+``signoff run signoff/ec_tile.toml --release -j 5 --out build/signoff/ec_tile.release``
+on the tile as built (tree 227e871), 18 minutes::
+
+   PASS  drc          3 of 3 items passed, 1050 s
+           note: the deck ran on 36 of the die's 64 windows; --seed draws others
+           note: 14851 markers lie in 12 rules that stock blocks break too, and are not judged
+   PASS  mutants      2 of 2 items passed, 1071 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS ec_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+``signoff run signoff/attic_ec.toml --release -j 5 --out build/signoff/attic_ec.release``
+on the sixth pass's top (tree 227e871 for the layout; the run read the
+configuration at 1441805, which changes only the tile's file), 2 hours 3
+minutes beside other runs::
+
+   PASS  slack        30 of 30 items passed, 864 s
+   PASS  clocks       16 of 16 items passed, 1103 s
+   PASS  ir           2 of 2 items passed, 1546 s
+   PASS  mutants      2 of 2 items passed, 4932 s
+   PASS  drc          3 of 3 items passed, 7367 s
+           note: the deck ran on 304 of the die's 1517 windows; --seed draws others
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS attic_ec: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its figures equal the sixth pass's whole run: setup +16.4 ps, hold
++6.7 ps, 14,162 timed endpoints, 138.51 mW at TT. The DRC deck ran, as
+in every run so far, on the 304 windows that sign-off draws without
+``--seed``; the other 1,213 windows of the top, and 28 of the tile's 64,
+were not checked.
+
+Hand-off views under sign-off's rebuilt check
+---------------------------------------------
+
+The tile's LEF and its Liberty views at SS, TT and FF are now committed
+under ``views/ec_tile/`` (``make handoff``), and ``signoff/ec_tile.toml``
+lists them under ``[[rebuilt]]``, so each tile sign-off run compares them
+with the views that its build wrote. On the signed-off tile
+(``--only rebuilt``, 1441805)::
+
+   PASS  rebuilt      4 of 4 items passed, 0 s
+           pass views/ec_tile/ec_tile_ff.lib: 0 entries differ from build/ec_tile/ec_tile_ff.lib
+           pass views/ec_tile/ec_tile.lef: equals build/ec_tile/ec_tile.lef
+
+While the views were first copied, make remade the tile's ECO round, final
+stage and views in the working build, since the checkout's file dates were
+newer than the build's. The remade final DEF equals, byte for byte, the one
+that the tile's whole sign-off run had exported (``build/signoff/ec_tile/layout/final.def``),
+and the remade views are the ones committed.
+
+The one-command rebuild
+-----------------------
+
+A clean clone of main at 1441805, in a folder of its own under the machine's
+cache, ran ``make signoff`` with an environment of PATH, FLOW_HOME and
+PYTHON_EXE alone and an empty HOME, from 13:50:50. ``make signoff`` runs
+``flow/signoff.sh``, which since e7b96c1 runs the tile's sign-off run beside
+the top's layout, and the top's sign-off run and flat timing beside the own
+checks, and since 8967a8e builds the layouts at 8 threads: make's exported
+THREADS of 6, meant for CI, had reached the script before, and the layouts
+of record were made at 8.
+
+What it has shown so far, each compared with the stage-by-stage build that
+was signed off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+     - against the signed-off build
+   * - tile, RTL to views (synthesis to the ECO round, final stage, GDS, LEF, three Liberty views, picture)
+     - 13:50:50 to 14:30:14, 39 min
+     - synthesis netlist equal; final DEF equal byte for byte; LEF and the three Liberty views equal byte for byte; GDS equal by KLayout's ``strmcmp`` (exit 0, no difference listed; the files' checksums differ)
+   * - tile sign-off run (beside the top's layout, -j 6)
+     - 14:30:15 to 14:42:06, 12 min
+     - ``SIGNOFF PASS ec_tile: 28 passed; not applicable: lock, frozen, macros, antenna, levels, faults``; its rebuilt check passed on the committed views. ``lock`` is not applicable there, since the clone's folder has no locked copy beside it
+   * - top, synthesis to global route
+     - 14:30:15 to 14:53:33, 23 min
+     - synthesis netlist equal; the logs of the floorplan, grid, scan, placement, tree, port hold and global route stages equal line for line, times left out
+   * - top, detailed route and the three ECO rounds
+     - from 14:53
+     - not finished in this session: see below
+
+The rest of the rebuild, the top's detailed route, its three ECO rounds
+(about 1 h 20 min each here), its final stage, its whole sign-off run and
+the own checks, takes about five more hours on this machine, past the end
+of this session. The clone and its build stay in the machine's cache, so
+running ``make signoff`` again in the same folder resumes at the first
+stage whose output is missing or older than its inputs; the folder's file
+dates are kept, since nothing else writes there. A stage cut off before it
+writes its database runs again whole. One cut off while writing it could
+leave a partial database, which nothing here checks for; the next stage's
+log would show it.
+
+Flat timing, run again
+----------------------
+
+``make flat-timing FLAT_THREADS=2`` at 1441805 on the sixth pass, whose
+report now counts the failing endpoints of each class and lists every one
+outside the ports (``failing_hold.rpt``, ``failing_setup.rpt``). The figures
+equal the sixth pass's; the counts are new::
+
+   flat_timing func FF: ports        ... hold    663 endpoints, 69 failing, worst    -11.5 (adc_data[131] -> pair_tile[13].tile_adc_data[1]_reg/D)
+   flat_timing func FF: top to tile  ... hold    957 endpoints, 1 failing, worst     -4.4 (pair_tile[13].tile_reset_q_reg/QN -> pair_tile[13].u_tile/control.reset_n_reg/D)
+   flat_timing func FF: tile to top  ... hold    290 endpoints, 1 failing, worst     -2.4 (pair_tile[8].u_tile/res_data[10]_reg/QN -> res_data[106]_reg/D)
+   flat_timing func SS: ports        ... hold    663 endpoints, 9 failing, worst    -18.5 (adc_data[138] -> pair_tile[13].tile_adc_data[8]_reg/D)
+   flat_timing func FF: clk mean register arrival 497.7 ps over 28252 registers, 522.9 ps over the top's 2044
+   flat_timing func SS: clk mean register arrival 818.4 ps over 28252 registers, 866.7 ps over the top's 2044
+
+Shift mode gives the same hold figures. Outside the ports, two endpoints
+miss at FF, one in each direction across the tile pins, each by less than
+the 10 ps of hold uncertainty. The port misses count from the flat mean
+over every register, 25.2 ps (FF) and 48.3 ps (SS) before the top's own
+mean, against which sign-off judges the same ports and passes. The check
+keeps its flat reference and fails; the row stays in ``signoff/pending``.
+A hold buffer on the top's side of each of the two nets is the repair in
+view, as a fourth ECO round; it has not been made, since it would change
+the layout that the rebuild above reproduces.

@@ -45,7 +45,7 @@ named. Runs are recorded in `runs/runs.rst`.
 | idle power | at most 15% of full load | 8.8% at SS (9.86 of 111.61 mW), 6.3% at TT (8.69 of 137.40 mW) | `make power` on the signed-off tile and the sixth pass's top (the same figures as on the fourth) |
 | partial power | at most 40% of full load | 31.7% at SS (35.38 mW), 29.8% at TT (41.01 mW) | same |
 | workload power at TT | reported | tile 8.26 mW; whole design 138.51 mW, each tile counted with its own run | tile and top (sixth pass) sign-off `power` |
-| sign-off | SIGNOFF PASS at both levels | tile `SIGNOFF PASS` (whole run, again on the rebuild); top `SIGNOFF PASS attic_ec: 29 passed` on the sixth pass. Its DRC deck ran on 304 of the die's 1,517 windows, as sign-off draws them | `runs/ec_tile_signoff.rst`, `runs/attic_ec_sixth_pass.rst` |
+| sign-off | SIGNOFF PASS at both levels | tile `SIGNOFF PASS` (whole run, again on the rebuild, and `SIGNOFF PASS ec_tile: 28 passed` under `--release`); top `SIGNOFF PASS attic_ec: 29 passed` on the sixth pass, and `SIGNOFF PASS attic_ec: 30 passed` under `--release`. The DRC deck ran on the windows that sign-off draws: 304 of the top's 1,517, 36 of the tile's 64 | `runs/ec_tile_signoff.rst`, `runs/attic_ec_sixth_pass.rst`, `runs/release_runs.rst` |
 
 ## What is closed and what is open
 
@@ -84,18 +84,27 @@ Open, each listed in `signoff/pending` with its figure:
   over the top's 467 port registers, passes at 55.3 ps.
 - Flat timing across both levels (`make flat-timing` on the sixth pass):
   setup is met in every mode and corner (+60.7 ps at func SS); hold misses
-  by 18.5 ps at SS on input ports (`adc_data[138]` to
-  `pair_tile[13].tile_adc_data[8]_reg/D`) and by 11.5 ps at FF on input
-  ports, 4.4 ps from the top to the tiles and 2.4 ps from the tiles to the
-  top (-18.6 and -15.4 ps on the fourth pass); nothing misses inside the
-  tiles. Flat, the
-  input budgets count from a mean that includes the tiles' registers, about
-  25 ps earlier than sign-off's.
+  by 18.5 ps at SS on 9 input-port endpoints (`adc_data[138]` to
+  `pair_tile[13].tile_adc_data[8]_reg/D`) and by 11.5 ps at FF on 69, and
+  at FF on one endpoint from the top to a tile (4.4 ps, tile 13's reset)
+  and one from a tile to the top (2.4 ps, `res_data[106]_reg`) (-18.6 and
+  -15.4 ps on the fourth pass); nothing misses inside the tiles. Flat, the
+  input budgets count from a mean that includes the tiles' registers,
+  25.2 ps (FF) and 48.3 ps (SS) earlier than sign-off's
+  (`runs/release_runs.rst`). A hold buffer on the top's side of each of
+  the two crossing nets, as a fourth ECO round, is the repair in view; it
+  is not made yet.
 - The locked limits give `cells = 48000` for the tile and `cells = 24000`
   for the top, twice the requirements' 24,000 and 12,000. The figures here
   are held to the requirements' sizes.
 - Stages rebuild on file dates, not on their inputs' content, so a build
   folder that comes back with new dates is rebuilt whole.
+- The one-command rebuild, `make signoff` from a clean clone at 1441805,
+  has reproduced the tile (DEF, LEF and Liberty views byte for byte, GDS
+  by `strmcmp`), passed the tile's sign-off run and matched the top's
+  stages through global route; the top's detailed route, ECO rounds,
+  sign-off run and the own checks had not run when this was written
+  (`runs/release_runs.rst`).
 - Weaknesses seen and not yet acted on: the top's placement crowds its
   logic at the west ring pins and along the channel between tile rows 1 and
   2 (`runs/attic_ec_final.png`); the tile's hold margin at FF is 6.7 ps;
