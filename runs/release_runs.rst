@@ -88,14 +88,17 @@ was signed off:
    * - top, synthesis to global route
      - 14:30:15 to 14:53:33, 23 min
      - synthesis netlist equal; the logs of the floorplan, grid, scan, placement, tree, port hold and global route stages equal line for line, times left out
-   * - top, detailed route and the three ECO rounds
-     - from 14:53
-     - not finished in this session: see below
+   * - top, detailed route and extraction
+     - 14:53:33 to 16:50:23, 1 h 57 min
+     - detailed route and extraction logs equal line for line, times and thread lines left out; the extracted SPEF equal apart from its date line
+   * - top, first ECO round
+     - from 16:50:23
+     - placement session's log equal line for line; its detailed route (14 threads) was running when this was written
 
-The rest of the rebuild, the top's detailed route, its three ECO rounds
-(about 1 h 20 min each here), its final stage, its whole sign-off run and
-the own checks, takes about five more hours on this machine, past the end
-of this session. The clone and its build stay in the machine's cache, so
+The rest of the rebuild, the first round's detailed route, the second and
+third rounds (about 1 h 20 min each here), the final stage, the top's
+whole sign-off run and the own checks, takes about five more hours on this
+machine, past the end of this session. The clone and its build stay in the machine's cache, so
 running ``make signoff`` again in the same folder resumes at the first
 stage whose output is missing or older than its inputs; the folder's file
 dates are kept, since nothing else writes there. A stage cut off before it

@@ -210,11 +210,11 @@ the deck. Commits name the tree that the run was made on.
      - `Release runs <release_runs.rst>`_
    * - one-command rebuild from a clean clone
      - ec_tile, attic_ec
-     - ``make signoff`` at 1441805: tile to views and sign-off (``SIGNOFF PASS``), top to global route; the rest not reached in this session
+     - ``make signoff`` at 1441805: tile to views and sign-off (``SIGNOFF PASS``), top through detailed route, extraction and the first ECO round's placement; the rest not reached in this session
      - tile as signed off; top not yet timed
      - not read
      - not read
-     - top's global route as signed off (logs equal)
+     - top's global and detailed route as in the signed-off build (logs equal, SPEF equal apart from its date)
      - tile GDS equal by ``strmcmp``
      - unchanged
      - 1441805

@@ -102,8 +102,10 @@ Open, each listed in `signoff/pending` with its figure:
 - The one-command rebuild, `make signoff` from a clean clone at 1441805,
   has reproduced the tile (DEF, LEF and Liberty views byte for byte, GDS
   by `strmcmp`), passed the tile's sign-off run and matched the top's
-  stages through global route; the top's detailed route, ECO rounds,
-  sign-off run and the own checks had not run when this was written
+  stages through detailed route and extraction (the SPEF equal apart from
+  its date) and the first ECO round's placement; the rest of the ECO
+  rounds, the top's sign-off run and the own checks had not run when this
+  was written
   (`runs/release_runs.rst`).
 - Weaknesses seen and not yet acted on: the top's placement crowds its
   logic at the west ring pins and along the channel between tile rows 1 and
