@@ -70,7 +70,7 @@ checks, and since 8967a8e builds the layouts at 8 threads: make's exported
 THREADS of 6, meant for CI, had reached the script before, and the layouts
 of record were made at 8.
 
-What it has shown so far, each compared with the stage-by-stage build that
+What it showed, each compared with the stage-by-stage build that
 was signed off:
 
 .. list-table::
@@ -91,20 +91,50 @@ was signed off:
    * - top, detailed route and extraction
      - 14:53:33 to 16:50:23, 1 h 57 min
      - detailed route and extraction logs equal line for line, times and thread lines left out; the extracted SPEF equal apart from its date line
-   * - top, first ECO round
-     - from 16:50:23
-     - placement session's log equal line for line; its detailed route (14 threads) was running when this was written
+   * - top, first ECO round (placement, detailed route at 14 threads, extraction)
+     - 16:50:23 to 18:02:52, 1 h 12 min
+     - placement, detailed route and extraction logs equal line for line, times and thread lines left out; the route took 1 h 11 min; ``9_eco.spef`` equal apart from its date line
+   * - top, second ECO round
+     - 18:02:52 to 19:12:29, 1 h 10 min
+     - placement log equal except one message line that e8e5872 added after the signed-off round was placed (the count of gate taps, 0 in this round); detailed route (1 h 6 min) and extraction logs equal; ``9_eco2.spef`` equal apart from its date line
+   * - top, third ECO round, placement
+     - 19:12:29 to 19:13:47
+     - placement log equal line for line, and the same two retry pins for the router
+   * - top, third ECO round, detailed route (14 threads) and extraction
+     - 20:07:00 to 21:18:01, 1 h 11 min (route 1 h 8 min)
+     - route log equal line for line, times and thread lines left out. Its first attempt was cut at the end of the session, 12 minutes in, and ran again whole when ``make signoff`` was started a second time in the same folder
+   * - top, final stage, GDS and picture
+     - 21:18:01 to 21:20:38, 3 min
+     - final DEF, netlist (``attic_ec.v``), power netlist (``attic_ec_pg.v``), the five final reports and the picture equal byte for byte; the SPEF equal apart from its date line; GDS equal by ``strmcmp`` (exit 0, no difference listed)
+   * - tile sign-off run, second start (beside the top's third route, -j 6)
+     - 20:07 to 20:25, 18 min
+     - ``SIGNOFF PASS ec_tile: 28 passed; not applicable: lock, frozen, macros, antenna, levels, faults``, as in the first start
+   * - top sign-off run (-j 8, beside the own checks)
+     - 21:20:39 to 22:47:02, 1 h 26 min
+     - ``SIGNOFF PASS attic_ec: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults``; its figures line equals the sixth pass's whole run field for field (setup +16.4 ps, hold +6.7 ps, 14,162 timed endpoints, 138.51 mW at TT); the DRC deck ran on 304 of 1,517 windows
+   * - own checks (beside the top's sign-off run)
+     - 21:20:39 to 23:09:06, 1 h 48 min
+     - tile targets passed; top targets failed on ``port_register_skew``, 133.6 ps against 62.5, as in ``signoff/pending``, with every other target and the 27 floorplan checks passing; four-state reset run passed; scan shift ``ec_tile: 5 passed, 0 failed`` and ``attic_ec: 11 passed, 0 failed``; power passed, its tables equal to the sixth pass's (partial 31.7% and idle 8.8% of 111.607 mW at SS; 29.8% and 6.3% of 137.393 mW at TT)
+   * - flat timing (after the top's sign-off run, 6 threads)
+     - 22:47:02 to 23:11:22, 24 min
+     - failed, as in ``signoff/pending``: its four session lines equal the working build's apart from their run times (hold -18.5 ps at SS and -11.5 ps at FF, setup met)
 
-The rest of the rebuild, the first round's detailed route, the second and
-third rounds (about 1 h 20 min each here), the final stage, the top's
-whole sign-off run and the own checks, takes about five more hours on this
-machine, past the end of this session. The clone and its build stay in the machine's cache, so
-running ``make signoff`` again in the same folder resumes at the first
-stage whose output is missing or older than its inputs; the folder's file
-dates are kept, since nothing else writes there. A stage cut off before it
-writes its database runs again whole. One cut off while writing it could
-leave a partial database, which nothing here checks for; the next stage's
-log would show it.
+``make signoff`` ended with exit 1 at 23:11:22, listing
+``failed: top-targets flat-timing``. These are the two misses that
+``signoff/pending`` holds (``port_skew`` and ``flat_timing``); every other
+step passed. From a clean checkout, then, the one command rebuilt both
+levels to GDS equal to the signed-off layouts and ran both sign-off runs to
+``SIGNOFF PASS``. The rebuild took about 5 h 35 min in its first start (13:50:50
+to the end of that session) and 3 h 4 min in its second; the second start
+found every finished stage up to date, and the only work repeated was the
+third round's cut route and the tile's sign-off run, which ``flow/signoff.sh``
+always runs.
+
+Not checked: the clone's ``lock`` item, since the clone's folder has no
+locked copy beside it (the working checkout's runs pass it); the DRC
+windows that sign-off does not draw without ``--seed``; and whether a stage
+cut while writing its database leaves a partial file, since no cut fell
+there.
 
 Flat timing, run again
 ----------------------

@@ -210,12 +210,12 @@ the deck. Commits name the tree that the run was made on.
      - `Release runs <release_runs.rst>`_
    * - one-command rebuild from a clean clone
      - ec_tile, attic_ec
-     - ``make signoff`` at 1441805: tile to views and sign-off (``SIGNOFF PASS``), top through detailed route, extraction and the first ECO round's placement; the rest not reached in this session
-     - tile as signed off; top not yet timed
-     - not read
-     - not read
-     - top's global and detailed route as in the signed-off build (logs equal, SPEF equal apart from its date)
-     - tile GDS equal by ``strmcmp``
+     - ``make signoff`` at 1441805, in two starts: both levels to GDS, ``SIGNOFF PASS ec_tile: 28 passed`` and ``SIGNOFF PASS attic_ec: 29 passed`` (``lock`` not applicable in the clone); the command ends with exit 1 on the two pending misses, top targets (port skew) and flat timing
+     - +155.6 (tile), +16.4 (top)
+     - 0
+     - +6.7 (FF), both
+     - 0
+     - deck passed on the same windows; both levels' GDS equal to the signed-off layouts by ``strmcmp``, final DEF and netlists equal byte for byte
      - unchanged
      - 1441805
      - `Release runs <release_runs.rst>`_

@@ -12,7 +12,9 @@ mode sequencers, the shared pole engine and the port registers.
 Both levels are signed off. The tile ends `SIGNOFF PASS` (again on its
 rebuild from the RTL), and the top ends `SIGNOFF PASS attic_ec: 29 passed`
 on its sixth pass, after three ECO rounds on the routed database
-(`runs/attic_ec_sixth_pass.rst`). The project's own checks leave three
+(`runs/attic_ec_sixth_pass.rst`). `make signoff` from a clean clone at
+1441805 rebuilt both levels to the same GDS and signed both off again
+(`runs/release_runs.rst`). The project's own checks leave three
 items open, listed in `signoff/pending` and below: the port register skew
 measured across the tile pins, hold on input ports in flat timing, and the
 locked cell limits, which misstate the requirements.
@@ -45,7 +47,7 @@ named. Runs are recorded in `runs/runs.rst`.
 | idle power | at most 15% of full load | 8.8% at SS (9.86 of 111.61 mW), 6.3% at TT (8.69 of 137.40 mW) | `make power` on the signed-off tile and the sixth pass's top (the same figures as on the fourth) |
 | partial power | at most 40% of full load | 31.7% at SS (35.38 mW), 29.8% at TT (41.01 mW) | same |
 | workload power at TT | reported | tile 8.26 mW; whole design 138.51 mW, each tile counted with its own run | tile and top (sixth pass) sign-off `power` |
-| sign-off | SIGNOFF PASS at both levels | tile `SIGNOFF PASS` (whole run, again on the rebuild, and `SIGNOFF PASS ec_tile: 28 passed` under `--release`); top `SIGNOFF PASS attic_ec: 29 passed` on the sixth pass, and `SIGNOFF PASS attic_ec: 30 passed` under `--release`. The DRC deck ran on the windows that sign-off draws: 304 of the top's 1,517, 36 of the tile's 64 | `runs/ec_tile_signoff.rst`, `runs/attic_ec_sixth_pass.rst`, `runs/release_runs.rst` |
+| sign-off | SIGNOFF PASS at both levels | tile `SIGNOFF PASS` (whole run, again on the rebuild, and `SIGNOFF PASS ec_tile: 28 passed` under `--release`); top `SIGNOFF PASS attic_ec: 29 passed` on the sixth pass, and `SIGNOFF PASS attic_ec: 30 passed` under `--release`. Both again from a clean clone by `make signoff` at 1441805. The DRC deck ran on the windows that sign-off draws: 304 of the top's 1,517, 36 of the tile's 64 | `runs/ec_tile_signoff.rst`, `runs/attic_ec_sixth_pass.rst`, `runs/release_runs.rst` |
 
 ## What is closed and what is open
 
@@ -73,6 +75,12 @@ Closed:
 - The four-state reset run (`make reset-x`), the target checks
   (`make check-targets`) and the flat timing check (`make flat-timing`),
   each with a negative target that is seen to fail.
+- The one-command rebuild: `make signoff` in a clean clone at 1441805,
+  with an empty HOME, rebuilt both levels to GDS equal to the signed-off
+  layouts (`strmcmp`; final DEF and netlists byte for byte), ran both
+  sign-off runs to `SIGNOFF PASS` and every own check, and ended with exit 1
+  on the two misses below, port skew and flat timing
+  (`runs/release_runs.rst`).
 
 Open, each listed in `signoff/pending` with its figure:
 
@@ -99,14 +107,6 @@ Open, each listed in `signoff/pending` with its figure:
   are held to the requirements' sizes.
 - Stages rebuild on file dates, not on their inputs' content, so a build
   folder that comes back with new dates is rebuilt whole.
-- The one-command rebuild, `make signoff` from a clean clone at 1441805,
-  has reproduced the tile (DEF, LEF and Liberty views byte for byte, GDS
-  by `strmcmp`), passed the tile's sign-off run and matched the top's
-  stages through detailed route and extraction (the SPEF equal apart from
-  its date) and the first ECO round's placement; the rest of the ECO
-  rounds, the top's sign-off run and the own checks had not run when this
-  was written
-  (`runs/release_runs.rst`).
 - Weaknesses seen and not yet acted on: the top's placement crowds its
   logic at the west ring pins and along the channel between tile rows 1 and
   2 (`runs/attic_ec_final.png`); the tile's hold margin at FF is 6.7 ps;
@@ -142,7 +142,8 @@ runs take 8 and 44 minutes. On a 2.0 GHz machine the detailed routes took 2.3 (t
 19:43) to 2.8 times (top, 1:58:25) as long, and the tile's sign-off run 14
 minutes; the top's ECO routes run at 14 threads there
 (`ECO_ROUTE_THREADS`), where the third round's route took 1:17:34 and the
-top's whole sign-off run 1 h 17 min at 10 cores. The fifth pass rebuilt both levels from the RTL,
+top's whole sign-off run 1 h 17 min at 10 cores. There, `make signoff` from
+a clean clone took about 8 h 40 min in all, in two starts. The fifth pass rebuilt both levels from the RTL,
 stage by stage rather than as `make signoff`; that found and mended a
 Makefile fault that stopped a build from the RTL at the top's floorplan
 (`runs/attic_ec_fifth_pass.rst`).
