@@ -295,6 +295,35 @@ set status [catch {
   }
   close $tiles_file
 
+  # slew against the cells' own limits
+  # Sign-off judges each level alone, and the tile's timing view gives its
+  # pins no limit, so a top net that reaches a tile's cells is judged here.
+  set slew_text [capture {report_check_types -max_slew -violators}]
+  set slew_file [open $reports/slew.rpt w]
+  puts -nonewline $slew_file $slew_text
+  close $slew_file
+  set slew_count [sta::max_slew_violation_count]
+  set slew_rows 0
+  set slew_in_tiles 0
+  set slew_worst ""
+  foreach line [split $slew_text \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+ \(VIOLATED\)$} $line -> pin slew]} {
+      incr slew_rows
+      if {[owner $pin] ne "top"} {
+        incr slew_in_tiles
+      }
+      if {$slew_worst eq ""} {
+        set slew_worst "$slew ps at $pin"
+      }
+    }
+  }
+  if {$slew_count} {
+    say [format "max slew %d pins over their limit, %d of them inside the tiles, worst %s (slack %.1f ps)" \
+      $slew_count $slew_in_tiles $slew_worst [sta::max_slew_check_slack]]
+  } else {
+    say "max slew 0 pins over their limit"
+  }
+
   # verdict
   set failures {}
   foreach check {setup hold} wns [list $setup_wns $hold_wns] {
@@ -307,6 +336,12 @@ set status [catch {
     if {$wns < 0 || [llength $failed]} {
       lappend failures "$check in [join $failed {, }]"
     }
+  }
+  if {$slew_count} {
+    lappend failures "slew"
+  }
+  if {$slew_rows != $slew_count} {
+    lappend failures "slew report: $slew_rows rows read of $slew_count"
   }
   if {$unannotated > $::env(FLAT_UNANNOTATED_MAX)} {
     lappend failures "parasitics"
