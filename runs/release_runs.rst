@@ -160,3 +160,41 @@ keeps its flat reference and fails; the row stays in ``signoff/pending``.
 A hold buffer on the top's side of each of the two nets is the repair in
 view, as a fourth ECO round; it has not been made, since it would change
 the layout that the rebuild above reproduces.
+
+Slew across the tile pins
+-------------------------
+
+Sign-off judges slew at each level alone. The tile's timing view, written by
+OpenSTA's timing model writer, carries no slew limit on its pins, so at the
+top nothing judged the nets that enter a tile, and inside the tile its
+sign-off assumes the input slew of its own constraints. A probe on the
+sixth pass's top (its final database with its extracted SPEF, SS) read
+2,016 tile input pins, 640 of them over 320 ps, the worst 1,058.7 ps at
+``pair_tile[11].u_tile/cfg_write``.
+
+Flat timing now judges slew against the cells' own Liberty limits over the
+whole flat design (c58dd8d): it writes ``slew.rpt``, and it fails where any
+pin is over its limit or where the report's rows and OpenSTA's violation
+count disagree. ``make -j4 flat-timing FLAT_THREADS=3`` on the sixth pass::
+
+   flat_timing func SS: max slew 631 pins over their limit, 631 of them inside the tiles, worst 1059.81 ps at pair_tile[11].u_tile/hold2307/A (slack -739.8 ps)
+   flat_timing func FF: max slew 460 pins over their limit, 460 of them inside the tiles, worst 1000.79 ps at pair_tile[11].u_tile/hold2307/A (slack -680.8 ps)
+   flat_timing func SS: setup WNS 60.7 TNS 0.0, hold WNS -18.5 TNS -75.1 ps, 0 nets without parasitics, 0 check_setup lines, 392 s: FAIL (hold in ports; slew)
+
+Shift mode gives the same slew figures, and the timing figures are those
+above. The limit is the kit's 320 ps. The 631 pins are the inputs of 101
+hold buffers of the tile's netlist, repeated over the tiles, each driven straight from a tile input pin: the pole
+coefficients (``pole_a`` to ``pole_a4``, 72 bits), the configuration bus
+(``cfg_wdata``, ``cfg_addr``, ``cfg_valid``, ``cfg_write``), ``pole_load``,
+``pole_section`` and four scan inputs. No pin of the top's own cells is
+over. The tiles of the east columns have the most (tile 11 has 74, tile 15
+72, tile 7 71), and tile 0, at the west edge next to the top's logic, has 1.
+
+The fifth pass's data slew repair (``ECO_DATA_SLEW_PS``) selects nets by the slew at their top-level
+pins, and a tile's pin has no limit there, so these nets were never
+selected. The repair in view is that selection counting the tiles' input
+pins, as a fourth ECO round, with a slew limit added to the tile's input
+pins in its timing view so that sign-off judges them at the top. Neither
+has been made; ``flat_timing`` stays in ``signoff/pending`` with these
+figures.
+

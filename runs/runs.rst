@@ -219,3 +219,14 @@ the deck. Commits name the tree that the run was made on.
      - unchanged
      - 1441805
      - `Release runs <release_runs.rst>`_
+   * - slew across the tile pins, flat
+     - attic_ec with its tiles
+     - ``make flat-timing`` with the new slew measure on the sixth pass: 631 pins inside the tiles over 320 ps at SS, worst 1,059.8 ps (a miss, in ``signoff/pending``)
+     - +60.7 (flat, SS)
+     - 0
+     - -18.5 (ports, SS)
+     - 0
+     - not run
+     - unchanged
+     - c58dd8d
+     - `Release runs <release_runs.rst>`_

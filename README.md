@@ -16,7 +16,8 @@ on its sixth pass, after three ECO rounds on the routed database
 1441805 rebuilt both levels to the same GDS and signed both off again
 (`runs/release_runs.rst`). The project's own checks leave three
 items open, listed in `signoff/pending` and below: the port register skew
-measured across the tile pins, hold on input ports in flat timing, and the
+measured across the tile pins, hold on input ports and slew into the tiles
+in flat timing, and the
 locked cell limits, which misstate the requirements.
 
 RTL freeze: the RTL is frozen at commit 31f1f01. Later RTL changes need a
@@ -43,7 +44,7 @@ named. Runs are recorded in `runs/runs.rst`.
 | static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.11%; top 1.11% (VSS, 7.74 mV) and 1.09% (VDD) on the sixth pass | tile sign-off; top sign-off `ir`, sixth pass |
 | port register skew | within 62.5 ps of the mean | tile 35.3 ps; top 55.3 ps at SS, 41.3 at TT, 38.0 at FF on the sixth pass, none of 467 over (90.7 ps and 1 over on the fifth); the project's check across the tile pins reads 133.6 ps and fails | tile sign-off; top sixth pass, `clocks` and check-clock |
 | clock slew at TT | at most 60 ps | tile 30.8 ps; top 51.4 ps on the sixth pass (68.5 ps on 10 pins on the fifth) | tile sign-off; top sixth pass, `clocks` |
-| data slew at SS | at most 320 ps | tile passes; top 299.4 ps on the sixth pass (328.3 ps, 3 pins over, on the fourth) | tile sign-off; top sixth pass, `electrical` |
+| data slew at SS | at most 320 ps | tile passes; top 299.4 ps on the sixth pass (328.3 ps, 3 pins over, on the fourth), tile pins left out. Flat across both levels: 631 pins inside the tiles over 320 ps, worst 1,059.8 ps, on the top's nets into the tiles (miss) | tile sign-off; top sixth pass, `electrical`; `make flat-timing` at c58dd8d on the sixth pass |
 | idle power | at most 15% of full load | 8.8% at SS (9.86 of 111.61 mW), 6.3% at TT (8.69 of 137.40 mW) | `make power` on the signed-off tile and the sixth pass's top (the same figures as on the fourth) |
 | partial power | at most 40% of full load | 31.7% at SS (35.38 mW), 29.8% at TT (41.01 mW) | same |
 | workload power at TT | reported | tile 8.26 mW; whole design 138.51 mW, each tile counted with its own run | tile and top (sixth pass) sign-off `power` |
@@ -96,12 +97,22 @@ Open, each listed in `signoff/pending` with its figure:
   `pair_tile[13].tile_adc_data[8]_reg/D`) and by 11.5 ps at FF on 69, and
   at FF on one endpoint from the top to a tile (4.4 ps, tile 13's reset)
   and one from a tile to the top (2.4 ps, `res_data[106]_reg`) (-18.6 and
-  -15.4 ps on the fourth pass); nothing misses inside the tiles. Flat, the
+  -15.4 ps on the fourth pass); no path inside the tiles misses. Flat, the
   input budgets count from a mean that includes the tiles' registers,
   25.2 ps (FF) and 48.3 ps (SS) earlier than sign-off's
   (`runs/release_runs.rst`). A hold buffer on the top's side of each of
   the two crossing nets, as a fourth ECO round, is the repair in view; it
   is not made yet.
+- Flat timing also judges slew against the cells' own limits since
+  c58dd8d. On the sixth pass 631 pins inside the tiles are over 320 ps at
+  SS (460 at FF), worst 1,059.8 ps at `pair_tile[11].u_tile/hold2307/A`.
+  Each is a hold buffer right behind a tile input pin, on the pole
+  coefficient, configuration and scan nets that the top drives into the
+  tiles. Sign-off, which reads each level alone, passes both levels,
+  since the tile's timing view gives its pins no slew limit. The repair
+  in view is the data slew round of the ECO counting the tiles' input
+  pins, with a slew limit on those pins in the tile's view; neither is
+  made (`runs/release_runs.rst`).
 - The locked limits give `cells = 48000` for the tile and `cells = 24000`
   for the top, twice the requirements' 24,000 and 12,000. The figures here
   are held to the requirements' sizes.
@@ -109,11 +120,7 @@ Open, each listed in `signoff/pending` with its figure:
   folder that comes back with new dates is rebuilt whole.
 - Weaknesses seen and not yet acted on: the top's placement crowds its
   logic at the west ring pins and along the channel between tile rows 1 and
-  2 (`runs/attic_ec_final.png`); the tile's hold margin at FF is 6.7 ps;
-  the hub's long nets reach the tiles' input pins with up to 1,051.5 ps of
-  slew at SS on the third pass's routed wires (`u_hub.cfg_row[2].write_q`
-  at `pair_tile[11].u_tile/cfg_write`), which no check limits, since the
-  tile's timing view carries no slew limit on its pins.
+  2 (`runs/attic_ec_final.png`); the tile's hold margin at FF is 6.7 ps.
 
 ## Test
 
