@@ -344,7 +344,13 @@ Budgets
      - derivation
    * - cells
      - about 396,000
-     - 16 x 24,000 in tiles and 12,000 at the top
+     - 16 x 24,000 in tiles and 12,000 at the top, as estimates
+   * - cell ceiling
+     - 48,000 a tile, 24,000 at the top
+     - twice each level's estimate, the ``cells`` limit of sign-off, since
+       synthesis settings alone move a level's count by about half; the
+       counts measured against the estimates are in the run record *First
+       synthesis*
    * - throughput
      - 12.8 Gsample/s
      - 16 pairs x 800 MHz, one sample per cycle

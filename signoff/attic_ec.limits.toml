@@ -73,3 +73,7 @@ min = 12.8
 [[goal]]
 figure = "bench_latency_cycles"
 max = 4
+
+[[goal]]
+figure = "die_area_um2"
+max = 147000

@@ -24,3 +24,7 @@ top_supply_layer = "M5"
 [[goal]]
 figure = "bench_gsamples_per_s"
 min = 0.8
+
+[[goal]]
+figure = "die_area_um2"
+max = 6050

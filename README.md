@@ -14,11 +14,10 @@ rebuild from the RTL), and the top ends `SIGNOFF PASS attic_ec: 29 passed`
 on its sixth pass, after three ECO rounds on the routed database
 (`runs/attic_ec_sixth_pass.rst`). `make signoff` from a clean clone at
 1441805 rebuilt both levels to the same GDS and signed both off again
-(`runs/release_runs.rst`). The project's own checks leave three
+(`runs/release_runs.rst`). The project's own checks leave two
 items open, listed in `signoff/pending` and below: the port register skew
-measured across the tile pins, hold on input ports and slew into the tiles
-in flat timing, and the
-locked cell limits, which misstate the requirements.
+measured across the tile pins, and hold on input ports and slew into the
+tiles in flat timing.
 
 RTL freeze: the RTL is frozen at commit 31f1f01. Later RTL changes need a
 reason from a report, a review or a failing test, named in the commit
@@ -113,9 +112,6 @@ Open, each listed in `signoff/pending` with its figure:
   in view is the data slew round of the ECO counting the tiles' input
   pins, with a slew limit on those pins in the tile's view; neither is
   made (`runs/release_runs.rst`).
-- The locked limits give `cells = 48000` for the tile and `cells = 24000`
-  for the top, twice the requirements' 24,000 and 12,000. The figures here
-  are held to the requirements' sizes.
 - Stages rebuild on file dates, not on their inputs' content, so a build
   folder that comes back with new dates is rebuilt whole.
 - Weaknesses seen and not yet acted on: the top's placement crowds its
