@@ -94,13 +94,14 @@ $(B)/9_route.spef: $(B)/9_route.odb flow/scripts/extract.tcl
 # ECO_ROUTE_UNROUTE are treated so from the start. ECO_ROUNDS = 2 runs a
 # second round on the first one's routed and extracted database, with the
 # level's ECO2_ENV settings, and ECO_ROUNDS = 3 a third on the second's,
-# with ECO3_ENV.
+# with ECO3_ENV. ECO_ROUNDS = 0 takes the routed database to the final
+# stage as it is.
 ECO_ROUTE_RETRIES ?= 3
 # The ECO rounds' detailed routes run at ECO_ROUTE_THREADS (the level's
 # setting, else THREADS); a route repeats exactly only at the same count.
 ECO_ROUTE_THREADS ?= $(THREADS)
 ECO_ROUNDS ?= 1
-ECO_LAST := $(if $(filter 3,$(ECO_ROUNDS)),9_eco3,$(if $(filter 2,$(ECO_ROUNDS)),9_eco2,9_eco))
+ECO_LAST := $(if $(filter 0,$(ECO_ROUNDS)),9_route,$(if $(filter 3,$(ECO_ROUNDS)),9_eco3,$(if $(filter 2,$(ECO_ROUNDS)),9_eco2,9_eco)))
 # 1: round, 2: database it starts from, 3: settings of the round
 define eco_round
 $(B)/$(1)_place.odb: $(B)/$(2).odb $(B)/$(2).spef flow/scripts/eco.tcl flow/scripts/open.tcl $(LIBS_FF) $(SDC) flow/settings/$(LEVEL).mk $(LIBS_SS) | $(B)/logs $(B)/reports

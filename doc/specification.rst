@@ -318,10 +318,55 @@ the drops add.
 Clock tree
 ----------
 
-The top's tree starts at `clk` on the south edge and reaches the sixteen tile
-clock pins and the top's registers. The tiles' own insertion delay, from
-their timing views, is part of the balance. The ring clock has its own small
-tree in the west strip.
+The top's `clk` enters on the south edge and splits at the port into two
+trees: a trunk to the sixteen tile clock pins and the register tree of the
+top's own registers and clock gates.
+
+The tile clock pins lie on a regular 4 x 4 grid, one on the west edge of
+each tile, 89.424 um apart in x and 88.56 um in y. The trunk is an H-tree
+over that grid whose fifteen buffers stand in the channels and the logic
+strip, so every branch of a level has the same length:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - buffers
+     - place
+     - branch
+   * - root
+     - 1
+     - channel between tile rows 1 and 2, midway between columns 1 and 2
+     - 89.4 um to each half buffer
+   * - half
+     - 2
+     - same channel, midway between columns 0 and 1, and 2 and 3
+     - 44.7 um across and 21.5 um up to each column buffer
+   * - column
+     - 4
+     - 3 um west of the column's pins, midway between rows 1 and 2
+     - 88.56 um to each pair buffer
+   * - pair
+     - 8
+     - 3 um west of the column's pins, midway between two rows
+     - 44.28 um to each of two tile clock pins
+
+A feed of two buffers brings `clk` from the port up the channel between
+columns 1 and 2 to the root. The tree builder runs on the register tree
+before the tile pins join, so it never clusters them with clock gates or
+balances them against the registers.
+
+A tile's port registers arrive 299.1 to 359.3 ps after its clock pin at SS
+(347.9 ps on average), so the trunk runs that much ahead of the top's
+registers. The flow measures the tile pins' mean arrival and the top
+registers' mean on the placement estimate, and puts delay buffers at the
+port ahead of whichever side is early until their difference is within
+13 ps of 340 ps. It does so once the trunk stands and again after the port
+registers have moved. The registers at the top's ports and on either side
+of the tile pins are then brought toward the top's mean by moving them to
+nearby clock nets, as sign-off's port budgets count from that mean.
+
+The ring clock has its own small tree in the west strip.
 
 Scan
 ----

@@ -9,6 +9,18 @@ set reports $::env(BUILD_DIR)/reports
 # at 19 ohm/um.
 set_wire_rc -clock -layer M5
 
+# The tiles' clock pins leave the clk net until their own trunk is built
+# (tile_clock.tcl).
+if {[info exists ::env(TILE_CLOCK_BUFFER)]} {
+  set ::tile_clock_pins {}
+  foreach iterm [[[[ord::get_db_block] findBTerm clk] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend ::tile_clock_pins $iterm
+      $iterm disconnect
+    }
+  }
+}
+
 # clock trees
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
@@ -20,6 +32,9 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
 # breaks the 60 ps limit at TT: clock wires are cut to CLOCK_WIRE_UM.
 repair_clock_nets -max_wire_length $::env(CLOCK_WIRE_UM)
 detailed_placement
+if {[info exists ::env(TILE_CLOCK_BUFFER)]} {
+  source flow/scripts/tile_clock.tcl
+}
 
 # The constraints are read again with the tree built, so that clocks are
 # propagated and the port budgets follow the tree's insertion delay.
@@ -35,6 +50,9 @@ if {[info exists ::env(PORT_SKEW_INPUTS)]} {
   detailed_placement
   read_sdc $::env(SDC)
   set_dont_use [get_lib_cells $::env(DONT_USE)]
+}
+if {[info exists ::env(TILE_CLOCK_BUFFER)]} {
+  tile_clock_offset skew
 }
 
 estimate_parasitics -placement

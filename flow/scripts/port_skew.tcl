@@ -106,6 +106,31 @@ proc port_skew_registers {} {
       dict set found [$inst getName] $inst
     }
   }
+  # registers on either side of the tiles' pins, where PORT_SKEW_TILE_PINS is 1
+  if {[info exists ::env(PORT_SKEW_TILE_PINS)] && $::env(PORT_SKEW_TILE_PINS)} {
+    set tile_inputs {}
+    set tile_outputs {}
+    foreach inst [$::port_skew_block getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      foreach iterm [$inst getITerms] {
+        set name [[$iterm getMTerm] getName]
+        if {[regexp {^(clk|scan_)} $name] || [$iterm getNet] eq "NULL" \
+            || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        if {[$iterm isInputSignal]} {
+          lappend tile_inputs [get_pins "[$inst getName]/$name"]
+        } else {
+          lappend tile_outputs [get_pins "[$inst getName]/$name"]
+        }
+      }
+    }
+    foreach cell [concat \
+        [get_fanin -to $tile_inputs -startpoints_only -flat -only_cells] \
+        [get_fanout -from $tile_outputs -endpoints_only -flat -only_cells]] {
+      set inst [sta::sta_to_db_inst $cell]
+      if {$inst eq "NULL" || [[$inst getMaster] isBlock] || ![port_skew_is_flop $inst]} continue
+      dict set found [$inst getName] $inst
+    }
+  }
   return [dict values $found]
 }
 
@@ -315,6 +340,7 @@ foreach inst $port_skew_flops {
   }
 }
 set port_skew_gates [dict values $port_skew_gates]
+set port_skew_flops [lmap inst $port_skew_flops {expr {$inst in $::port_skew_sinks ? $inst : [continue]}}]
 puts "port skew: [llength $port_skew_flops] port registers, [llength $port_skew_gates] gates ahead of them"
 set port_skew_open 0
 for {set round 1} {$round <= $::env(PORT_SKEW_ROUNDS)} {incr round} {
