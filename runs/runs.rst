@@ -230,3 +230,25 @@ the deck. Commits name the tree that the run was made on.
      - unchanged
      - c58dd8d
      - `Release runs <release_runs.rst>`_
+
+Build times
+-----------
+
+At 8 threads the tile took about 25 minutes from the RTL to GDS. The top
+took about two hours to its detailed route, then about 45 minutes for each
+ECO round's detailed route, of which there are three, and more where a
+route stops on DRT-1231 and runs again. The whole sign-off runs take 8
+minutes (tile) and 44 minutes (top).
+
+On the 15-core 2.0 GHz machine of the fifth pass and later runs, the
+detailed routes took 2.3 times (tile, 19:43) to 2.8 times (top, 1:58:25) as
+long, and the tile's sign-off run 14 minutes. The top's ECO routes run at
+14 threads there (``ECO_ROUTE_THREADS``), where the third round's route took
+1:17:34 and the top's whole sign-off run 1 h 17 min at 10 cores. There,
+``make signoff`` from a clean clone took about 8 h 40 min in all, in two
+starts (`Release runs <release_runs.rst>`_).
+
+The fifth pass rebuilt both levels from the RTL stage by stage rather than
+as ``make signoff``. That found and mended a Makefile fault that stopped a
+build from the RTL at the top's floorplan
+(`Fifth pass: both levels rebuilt from the RTL <attic_ec_fifth_pass.rst>`_).
