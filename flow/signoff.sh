@@ -59,7 +59,7 @@ wait_lanes() {
 step tile-layout make LEVEL=ec_tile THREADS=$threads final abstract picture
 
 lane tile-signoff "tile-signoff signoff run signoff/ec_tile.toml -j $tile_jobs"
-step top-layout make LEVEL=attic_ec THREADS=$threads final picture
+step top-layout make LEVEL=attic_ec THREADS=$threads final abstract picture
 wait_lanes tile-signoff
 
 lane top-signoff \

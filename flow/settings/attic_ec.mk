@@ -28,6 +28,9 @@ export TAP_DISTANCE_UM = 25
 
 # power grid
 export PDN_SCRIPT = pdn_top
+# The grid makes its supply pins on M9. The abstract gives the M8 straps
+# below them as pin shapes too.
+export ABSTRACT_SUPPLY_LAYERS = M8
 
 # Bump pads of 16 um stand at 43.2 um in rows 43.2 um apart, VDD and VSS
 # alternating, and feed the M9 straps below them.
