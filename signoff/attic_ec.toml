@@ -111,3 +111,13 @@ name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# The hand-off views committed for chip integration (make handoff) equal the
+# ones that this build wrote.
+[[rebuilt]]
+committed = "views/attic_ec/attic_ec_*.lib"
+built = "$top_build/attic_ec_*.lib"
+
+[[rebuilt]]
+committed = "views/attic_ec/attic_ec.lef"
+built = "$top_build/attic_ec.lef"
