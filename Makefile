@@ -262,3 +262,4 @@ signoff:
 include flow/checks/flat_timing.mk
 include flow/checks/scan_shift.mk
 include flow/checks/power.mk
+include flow/checks/views.mk

@@ -70,7 +70,9 @@ lane own-checks \
   "top-targets make LEVEL=attic_ec THREADS=2 check-targets" \
   "reset-x make reset-x" \
   "scan-shift make THREADS=$check_threads scan-shift" \
-  "power make THREADS=$check_threads POWER_JOBS=$check_threads power"
+  "power make THREADS=$check_threads POWER_JOBS=$check_threads power" \
+  "tile-views make LEVEL=ec_tile THREADS=2 check-views" \
+  "top-views make LEVEL=attic_ec THREADS=2 check-views"
 wait_lanes top-signoff own-checks
 
 if [ -s $lanes/failed ]; then
