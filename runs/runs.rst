@@ -230,3 +230,14 @@ the deck. Commits name the tree that the run was made on.
      - unchanged
      - c58dd8d
      - `Release runs <release_runs.rst>`_
+   * - hand-off views
+     - ec_tile, attic_ec
+     - ``make handoff`` sets of the signed-off tile and the sixth pass's top; ``make check-views``: LEF pins, supply pins and obstructions agree with the layouts, setup through the views within 0.3 ps, hold at the residual outputs up to 40.3 ps optimistic at SS (miss, in ``signoff/pending``)
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
+     - not run
+     - unchanged
+     - views b6b6d91, check 4279145
+     - `Hand-off views <handoff_views.rst>`_
