@@ -59,7 +59,7 @@ wait_lanes() {
 step tile-layout make LEVEL=ec_tile THREADS=$threads final abstract picture
 
 lane tile-signoff "tile-signoff signoff run signoff/ec_tile.toml -j $tile_jobs"
-step top-layout make LEVEL=attic_ec THREADS=$threads final picture
+step top-layout make LEVEL=attic_ec THREADS=$threads final abstract picture
 wait_lanes tile-signoff
 
 lane top-signoff \
@@ -70,7 +70,9 @@ lane own-checks \
   "top-targets make LEVEL=attic_ec THREADS=2 check-targets" \
   "reset-x make reset-x" \
   "scan-shift make THREADS=$check_threads scan-shift" \
-  "power make THREADS=$check_threads POWER_JOBS=$check_threads power"
+  "power make THREADS=$check_threads POWER_JOBS=$check_threads power" \
+  "tile-views make LEVEL=ec_tile THREADS=2 check-views" \
+  "top-views make LEVEL=attic_ec THREADS=2 check-views"
 wait_lanes top-signoff own-checks
 
 if [ -s $lanes/failed ]; then
