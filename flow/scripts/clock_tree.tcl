@@ -52,7 +52,7 @@ if {[info exists ::env(PORT_SKEW_INPUTS)]} {
   set_dont_use [get_lib_cells $::env(DONT_USE)]
 }
 if {[info exists ::env(TILE_CLOCK_BUFFER)]} {
-  tile_clock_offset skew
+  tile_clock_offset skew {estimate_parasitics -placement} detailed_placement
 }
 
 estimate_parasitics -placement

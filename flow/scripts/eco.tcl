@@ -552,6 +552,22 @@ if {$port_late > 0} {
   puts "eco: $eco_port_moves clock pins moved for late port registers, $eco_port_taps of them onto a clock gate's output net"
 }
 
+# 1e. Tile clock offset. The top's registers are held TILE_CLOCK_OFFSET_PS
+# behind the tile clock pins (tile_clock_offset.tcl). Where
+# ECO_TILE_CLOCK_OFFSET is 1, delay buffers at the clk port set it again on
+# the extracted wires, which read the trunk and the register tree
+# differently from the tree stage's estimate.
+if {[eco_setting ECO_TILE_CLOCK_OFFSET 0]} {
+  source flow/scripts/tile_clock_offset.tcl
+  set ::tile_clock_pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend ::tile_clock_pins [$inst findITerm clk]
+    }
+  }
+  tile_clock_offset eco {} {}
+}
+
 # 1d. Clock pin slew. The fifth pass's second round moved ten registers
 # onto their clock gate's own output net (an ICGx1 that drove only its
 # tree's root buffer), where their clock pins read 104.7 ps of slew at SS

@@ -14,31 +14,7 @@
 # so the top's registers are held that far behind the tile pins: delay
 # buffers go ahead of whichever side is early.
 
-set trunk_block [ord::get_db_block]
-set trunk_dbu [$trunk_block getDbUnitsPerMicron]
-set trunk_master [[ord::get_db] findMaster $::env(TILE_CLOCK_BUFFER)]
-set trunk_delay_master [[ord::get_db] findMaster $::env(TILE_CLOCK_DELAY_BUFFER)]
-set trunk_inset [expr {round($::env(TILE_CLOCK_INSET_UM) * $trunk_dbu)}]
-
-proc trunk_net {name} {
-  set net [odb::dbNet_create $::trunk_block $name]
-  $net setSigType CLOCK
-  return $net
-}
-
-proc trunk_buffer {name master x y input output} {
-  set inst [odb::dbInst_create $::trunk_block $master $name]
-  $inst setLocation [expr {round($x)}] [expr {round($y)}]
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $input
-  [$inst findITerm Y] connect $output
-  return $inst
-}
-
-proc trunk_center {iterm} {
-  set box [$iterm getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
+source flow/scripts/tile_clock_offset.tcl
 
 # pin grid
 set columns [lsort -integer -unique [lmap iterm $::tile_clock_pins {lindex [trunk_center $iterm] 0}]]
@@ -90,66 +66,14 @@ foreach half {0 1} {
 }
 
 # feed from the clk port, with a repeater where it turns into the channel
-set clk_net [[$trunk_block findBTerm clk] getNet]
-set port_box [[lindex [[$trunk_block findBTerm clk] getBPins] 0] getBBox]
-set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
-set feed_gap [expr {round(3.0 * $trunk_dbu)}]
 set feed_net [trunk_net tile_clock_feed]
 trunk_buffer tile_clock_feed $trunk_master $port_x [expr {[$port_box yMax] + $feed_gap}] $clk_net $feed_net
 trunk_buffer tile_clock_turn $trunk_master $port_x [expr {$channel_y / 2}] $feed_net $root_net
 puts "tile clock: H-tree of [expr {1 + 2 + 4 + 8}] buffers and a feed of 2 to 16 tile clock pins, channel at [format %.2f [expr {$channel_y / double($trunk_dbu)}]] um"
 
 # offset of the top's registers to the tile pins
-# It is set once the trunk stands and again after the port registers have
-# moved (clock_tree.tcl). A delay buffer is about 25 ps at SS, so the
-# offset settles within TILE_CLOCK_TOLERANCE_PS, half of that.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_dont_use [get_lib_cells $::env(DONT_USE)]
 detailed_placement
-
-proc trunk_mean {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set value [get_property $pin arrival_max_rise]
-    if {![string is double -strict $value] || $value > 1e6} {
-      error "tile clock: no clock arrival at [get_full_name $pin]"
-    }
-    set sum [expr {$sum + $value}]
-  }
-  expr {$sum / [llength $pins]}
-}
-
-proc tile_clock_offset {name} {
-  set clk_net [[$::trunk_block findBTerm clk] getNet]
-  set tile_pins [lmap iterm $::tile_clock_pins {get_pins "[[$iterm getInst] getName]/clk"}]
-  for {set step 0} {1} {incr step} {
-    estimate_parasitics -placement
-    set register_pins [all_registers -clock clk -edge_triggered -clock_pins]
-    set tile_values [lmap pin $tile_pins {get_property $pin arrival_max_rise}]
-    set tile_mean [trunk_mean $tile_pins]
-    set register_mean [trunk_mean $register_pins]
-    set gap [expr {$register_mean - $tile_mean - $::env(TILE_CLOCK_OFFSET_PS)}]
-    puts [format "tile clock %s step %d: tile pins %.1f to %.1f ps (mean %.1f), %d registers' mean %.1f ps, %+.1f ps from the offset" \
-      $name $step [tcl::mathfunc::min {*}$tile_values] [tcl::mathfunc::max {*}$tile_values] $tile_mean \
-      [llength $register_pins] $register_mean $gap]
-    if {abs($gap) <= $::env(TILE_CLOCK_TOLERANCE_PS) || $step == $::env(TILE_CLOCK_DELAY_STEPS)} {
-      break
-    }
-
-    # a delay buffer at the port, ahead of the early side
-    set side [expr {$gap > 0 ? "tile" : "register"}]
-    set delay_net [trunk_net ${side}_clock_delay_net_${name}_$step]
-    foreach iterm [$clk_net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      if {[regexp {^tile_clock_} [[$iterm getInst] getName]] == ($gap > 0)} {
-        $iterm disconnect
-        $iterm connect $delay_net
-      }
-    }
-    trunk_buffer ${side}_clock_delay_${name}_$step $::trunk_delay_master $::port_x \
-      [expr {[$::port_box yMax] + $::feed_gap}] $clk_net $delay_net
-    detailed_placement
-  }
-}
-tile_clock_offset trunk
+tile_clock_offset trunk {estimate_parasitics -placement} detailed_placement

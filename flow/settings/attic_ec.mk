@@ -136,6 +136,12 @@ export ECO_DATA_BUFFER = BUFx8_ASAP7_75t_R
 export ECO_HOLD = 1
 export ECO_NEIGHBOUR_UM = 0.5
 export ECO_PORT_HOLD = 1
+# The round brings port registers later than the top's mean by more than
+# ECO_PORT_LATE_PS forward, and sets the tile clock offset again, both on
+# the extracted wires.
+export ECO_PORT_LATE_PS = 45
+export ECO_PORT_RADIUS_UM = 40
+export ECO_TILE_CLOCK_OFFSET = 1
 export ROUTING_ADJUSTMENT = M2 0.5 M3 0.4 M4 0.3 M5 0.2 M6 0.15 M7 0.15
 export FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 MACRO_GDS = build/ec_tile/10_final.gds
