@@ -47,6 +47,27 @@ export MACRO_LEFS
 .PHONY: all synth floorplan pdn scan gplace place cts grt route final abstract early check clean-level
 all: place
 
+# input records
+# A rule depends on a record of its inputs rather than on their dates, so a
+# fresh checkout or a touched source reruns nothing. The record holds the
+# recipe's own settings, the values of the environment variables that its
+# scripts read and a checksum of every input file, and flow/record.sh
+# rewrites it only when that content changes. Its recipe also runs under
+# make -n (+), since it writes nothing but the record.
+# Under make -n no step runs, so a record cannot see an earlier step's new
+# database; there a rule also depends on the dates of its inputs in the
+# build, which shows every step that would run, and at times one more.
+# 1: record, 2: input files, 3: settings
+DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
+define record_rule
+$(1): private export RECORD_FILES = $(2)
+$(1): private export RECORD_SETTINGS = $(3)
+$(1): $(2) FORCE
+	+@flow/record.sh $$@
+endef
+inputs = $(eval $(call record_rule,$(1),$(2),$(3)))$(1)$(if $(DRY_RUN), $(filter $(B)/% build/%,$(2)))
+RECORDS := $(B)/records
+
 $(KIT)/%.lib:
 	mkdir -p $(KIT)
 	source=$(PLATFORM_DIR)/lib/NLDM/$*.lib; \
@@ -58,13 +79,13 @@ $(B)/logs $(B)/reports:
 
 # synthesis
 synth: $(B)/1_synth.v
-$(B)/1_synth.v: $(RTL) flow/scripts/synth.tcl flow/settings/$(LEVEL).mk $(SYNTH_LIBS) | $(B)/logs $(B)/reports
+$(B)/1_synth.v: $(call inputs,$(RECORDS)/1_synth,$(RTL) flow/scripts/synth.tcl $(SYNTH_LIBS)) | $(B)/logs $(B)/reports
 	yosys -c flow/scripts/synth.tcl -l $(B)/logs/1_synth.log > /dev/null || { tail -20 $(B)/logs/1_synth.log; exit 1; }
 
 # stages
 # Each stage reads the checkpoint of the one before and writes its own.
 define stage
-$(B)/$(1).odb: $(2) flow/scripts/$(3).tcl flow/scripts/open.tcl $(4) $(SDC) flow/settings/$(LEVEL).mk $(LIBS_SS) | $(B)/logs $(B)/reports
+$(B)/$(1).odb: $(call inputs,$(RECORDS)/$(1),$(2) flow/scripts/$(3).tcl flow/scripts/open.tcl $(4) $(SDC) $(LIBS_SS)) | $(B)/logs $(B)/reports
 	$(OPENROAD) flow/scripts/$(3).tcl > $(B)/logs/$(1).log 2>&1 || { tail -20 $(B)/logs/$(1).log; exit 1; }
 	$$(RUN_PORT_HOLD)
 endef
@@ -85,7 +106,7 @@ $(B)/7_cts.odb: private RUN_PORT_HOLD = $(OPENROAD) flow/scripts/port_hold.tcl >
 endif
 $(eval $(call stage,8_grt,$(B)/7_cts.odb,global_route,$(LIBS_FF) flow/scripts/port_skew.tcl))
 $(eval $(call stage,9_route,$(B)/8_grt.odb,detail_route))
-$(B)/9_route.spef: $(B)/9_route.odb flow/scripts/extract.tcl
+$(B)/9_route.spef: $(call inputs,$(RECORDS)/9_route_extract,$(B)/9_route.odb flow/scripts/extract.tcl $(SDC) $(LIBS_SS))
 	$(OPENROAD) flow/scripts/extract.tcl > $(B)/logs/9_extract.log 2>&1 || { tail -20 $(B)/logs/9_extract.log; exit 1; }
 # The ECO repairs and places in one session (<round>_place) and routes in
 # another. A detailed route that stops on DRT-1231 (a pin without an access
@@ -103,9 +124,9 @@ ECO_ROUNDS ?= 1
 ECO_LAST := $(if $(filter 3,$(ECO_ROUNDS)),9_eco3,$(if $(filter 2,$(ECO_ROUNDS)),9_eco2,9_eco))
 # 1: round, 2: database it starts from, 3: settings of the round
 define eco_round
-$(B)/$(1)_place.odb: $(B)/$(2).odb $(B)/$(2).spef flow/scripts/eco.tcl flow/scripts/open.tcl $(LIBS_FF) $(SDC) flow/settings/$(LEVEL).mk $(LIBS_SS) | $(B)/logs $(B)/reports
+$(B)/$(1)_place.odb: $(call inputs,$(RECORDS)/$(1)_place,$(B)/$(2).odb $(B)/$(2).spef flow/scripts/eco.tcl flow/scripts/open.tcl $(LIBS_FF) $(SDC) $(LIBS_SS),ECO_IN=$(2) ECO_OUT=$(1) $(3)) | $(B)/logs $(B)/reports
 	env ECO_IN=$(2) ECO_OUT=$(1) $(3) $(OPENROAD) flow/scripts/eco.tcl > $(B)/logs/$(1)_place.log 2>&1 || { tail -20 $(B)/logs/$(1)_place.log; exit 1; }
-$(B)/$(1).odb: $(B)/$(1)_place.odb flow/scripts/eco_route.tcl
+$(B)/$(1).odb: $(call inputs,$(RECORDS)/$(1)_route,$(B)/$(1)_place.odb flow/scripts/eco_route.tcl $(SDC) $(LIBS_SS),ECO_OUT=$(1) THREADS=$(ECO_ROUTE_THREADS) ECO_ROUTE_RETRIES=$(ECO_ROUTE_RETRIES) ECO_ROUTE_UNROUTE $(ECO_ROUTE_UNROUTE))
 	rm -f $(B)/$(1)_retry.txt
 	for pin in $$(ECO_ROUTE_UNROUTE); do echo "$$$$pin" >> $(B)/$(1)_retry.txt; done
 	n=0; while :; do \
@@ -118,10 +139,10 @@ $(B)/$(1).odb: $(B)/$(1)_place.odb flow/scripts/eco_route.tcl
 	done
 endef
 $(eval $(call eco_round,9_eco,9_route,))
-$(B)/9_eco.spef: $(B)/9_eco.odb flow/scripts/extract.tcl
+$(B)/9_eco.spef: $(call inputs,$(RECORDS)/9_eco_extract,$(B)/9_eco.odb flow/scripts/extract.tcl $(SDC) $(LIBS_SS),EXTRACT_STAGE=9_eco)
 	EXTRACT_STAGE=9_eco $(OPENROAD) flow/scripts/extract.tcl > $(B)/logs/9_eco_extract.log 2>&1 || { tail -20 $(B)/logs/9_eco_extract.log; exit 1; }
 $(eval $(call eco_round,9_eco2,9_eco,$(ECO2_ENV)))
-$(B)/9_eco2.spef: $(B)/9_eco2.odb flow/scripts/extract.tcl
+$(B)/9_eco2.spef: $(call inputs,$(RECORDS)/9_eco2_extract,$(B)/9_eco2.odb flow/scripts/extract.tcl $(SDC) $(LIBS_SS),EXTRACT_STAGE=9_eco2)
 	EXTRACT_STAGE=9_eco2 $(OPENROAD) flow/scripts/extract.tcl > $(B)/logs/9_eco2_extract.log 2>&1 || { tail -20 $(B)/logs/9_eco2_extract.log; exit 1; }
 $(eval $(call eco_round,9_eco3,9_eco2,$(ECO3_ENV)))
 $(eval $(call stage,10_final,$(B)/$(ECO_LAST).odb,final,$(LIBS_FF)))
@@ -141,10 +162,10 @@ final: $(B)/10_final.odb $(B)/10_final.gds
 # KLayout finds the LEF files relative to the DEF, so the technology file is
 # written into the build beside it.
 KLAYOUT_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
-$(B)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt flow/settings/$(LEVEL).mk
-	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+$(B)/klayout.lyt: $(call inputs,$(RECORDS)/klayout,$(PLATFORM_DIR)/KLayout/asap7.lyt $(KLAYOUT_LEFS))
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $@ \
 	  --lef-files $(KLAYOUT_LEFS) --reference-dir $(B) --map-files
-$(B)/10_final.gds: $(B)/10_final.odb $(B)/klayout.lyt $(MACRO_GDS)
+$(B)/10_final.gds: $(call inputs,$(RECORDS)/10_gds,$(B)/10_final.odb $(B)/klayout.lyt $(CELL_GDS) $(MACRO_GDS),DESIGN=$(DESIGN))
 	klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(B)/10_final.def \
 	  -rd in_files="$(CELL_GDS) $(MACRO_GDS)" -rd seal_file="" -rd out_file=$@ \
 	  -rd tech_file=$(B)/klayout.lyt -rd layer_map="" \
@@ -152,9 +173,11 @@ $(B)/10_final.gds: $(B)/10_final.odb $(B)/klayout.lyt $(MACRO_GDS)
 
 # views of the routed block for the level above
 abstract: $(B)/$(DESIGN).lef $(B)/$(DESIGN)_ss.lib $(B)/$(DESIGN)_ff.lib $(B)/$(DESIGN)_tt.lib
-$(B)/$(DESIGN).lef: $(B)/10_final.odb flow/scripts/abstract_lef.tcl
+$(B)/$(DESIGN).lef: $(call inputs,$(RECORDS)/abstract_lef,$(B)/10_final.odb flow/scripts/abstract_lef.tcl)
 	$(OPENROAD) flow/scripts/abstract_lef.tcl > $(B)/logs/abstract_lef.log 2>&1 || { tail -20 $(B)/logs/abstract_lef.log; exit 1; }
-$(B)/$(DESIGN)_%.lib: $(B)/10_final.odb flow/scripts/timing_model.tcl flow/scripts/open.tcl $(SDC) $(LIBS_SS) $(LIBS_FF) $(LIBS_TT)
+# The corners share one record, since only CORNER, which names the file,
+# differs between them.
+$(B)/$(DESIGN)_%.lib: $(call inputs,$(RECORDS)/timing_model,$(B)/10_final.odb flow/scripts/timing_model.tcl flow/scripts/open.tcl $(SDC) $(LIBS_SS) $(LIBS_FF) $(LIBS_TT))
 	CORNER=$* $(OPENROAD) flow/scripts/timing_model.tcl > $(B)/logs/timing_model_$*.log 2>&1 || { tail -20 $(B)/logs/timing_model_$*.log; exit 1; }
 
 # The tile's hand-off views for chip integration, committed under views/
@@ -175,7 +198,7 @@ $(HANDOFF)/%.lib: build/ec_tile/%.lib
 # sign-off's power sources at the top's bumps
 .PHONY: bumps
 bumps: signoff/attic_ec.bumps.toml
-signoff/attic_ec.bumps.toml: build/attic_ec/3_pdn.odb flow/scripts/bump_sources.tcl
+signoff/attic_ec.bumps.toml: $(call inputs,build/attic_ec/records/bumps,build/attic_ec/3_pdn.odb flow/scripts/bump_sources.tcl)
 	$(MAKE) LEVEL=attic_ec bump-sources
 .PHONY: bump-sources
 bump-sources:
@@ -231,7 +254,7 @@ ci:
 # layout picture of the placed level
 .PHONY: picture
 picture: $(B)/10_final.png
-$(B)/%.png: $(B)/%.odb flow/scripts/layout_picture.tcl flow/scripts/layout_picture.py | $(B)/logs
+$(B)/%.png: $(B)/%.odb $(call inputs,$(RECORDS)/picture,flow/scripts/layout_picture.tcl flow/scripts/layout_picture.py) | $(B)/logs
 	PICTURE_INPUT=$(B)/$*.odb PICTURE_TEXT=$(B)/$*.layout.txt \
 	  $(OPENROAD) flow/scripts/layout_picture.tcl > $(B)/logs/layout_picture.log 2>&1 || { tail -20 $(B)/logs/layout_picture.log; exit 1; }
 	$(PYTHON_EXE) flow/scripts/layout_picture.py $(B)/$*.layout.txt $@

@@ -76,7 +76,7 @@ power-views: $(call power_libs,SS) flow/scripts/power_views.tcl
 # steady windows
 # Each run's window is taken from its figures on the RTL, where the bench
 # must pass. The netlists run cycle for cycle as the RTL does.
-$(POWER_DIR)/rtl/bench: $(POWER_RTL) $(POWER_BENCH)
+$(POWER_DIR)/rtl/bench: $(call inputs,$(POWER_DIR)/records/rtl,$(POWER_RTL) $(POWER_BENCH),$(filter-out -j $(POWER_JOBS),$(POWER_VERILATOR)))
 	rm -rf $(POWER_DIR)/rtl
 	$(POWER_VERILATOR) --Mdir $(POWER_DIR)/rtl --top-module attic_ec_tb -o bench $(POWER_MODELS) $(POWER_RTL) $(POWER_BENCH) \
 	  > $(POWER_DIR)/rtl.log 2>&1 || { tail -20 $(POWER_DIR)/rtl.log; exit 1; }
@@ -95,7 +95,8 @@ $(POWER_ACTIVITY)/%.window: $(POWER_DIR)/rtl/bench
 # gate-level simulation of both levels together
 # The model's run-once code, most of about 600 MB of C++, is compiled
 # without optimization.
-$(POWER_DIR)/gate/power_sim: $(POWER_VIEWS)/ec_tile.sim.v $(POWER_VIEWS)/attic_ec.sim.v $(POWER_BENCH) tb/power/power_tb.sv tb/power/power.vlt
+$(POWER_DIR)/gate/power_sim: $(call inputs,$(POWER_DIR)/records/gate,$(POWER_VIEWS)/ec_tile.sim.v $(POWER_VIEWS)/attic_ec.sim.v \
+    $(POWER_MODELS) $(POWER_BENCH) tb/power/power_tb.sv tb/power/power.vlt,$(filter-out -j $(POWER_JOBS),$(POWER_VERILATOR)))
 	rm -rf $(POWER_DIR)/gate
 	$(POWER_VERILATOR) --trace-vcd --trace-underscore -MAKEFLAGS OPT_SLOW=-O0 --Mdir $(POWER_DIR)/gate --top-module power_tb -o power_sim \
 	  tb/power/power.vlt $(POWER_MODELS) $(POWER_VIEWS)/ec_tile.sim.v $(POWER_VIEWS)/attic_ec.sim.v $(POWER_BENCH) tb/power/power_tb.sv \
@@ -121,8 +122,8 @@ power_report = POWER_CORNER=$(1) POWER_LIBS="$(call power_libs,$(1))" POWER_FIGU
 
 power-reports: $(foreach corner,$(POWER_CORNERS),$(POWER_DIR)/figures_$(corner).txt)
 
-$(POWER_DIR)/figures_%.txt: $(foreach run,$(POWER_RUNS),$(POWER_ACTIVITY)/$(run).vcd) $(POWER_VIEWS)/ec_tile.v $(POWER_VIEWS)/attic_ec.v \
-    flow/scripts/power_report.tcl $(call power_libs,SS) $(call power_libs,TT)
+$(POWER_DIR)/figures_%.txt: $(call inputs,$(POWER_DIR)/records/report,$(foreach run,$(POWER_RUNS),$(POWER_ACTIVITY)/$(run).vcd) \
+    $(POWER_VIEWS)/ec_tile.v $(POWER_VIEWS)/attic_ec.v flow/scripts/power_report.tcl $(call power_libs,SS) $(call power_libs,TT))
 	rm -f $@
 	$(call power_sources_unchanged,$(POWER_VIEWS)/sources.md5)
 	$(call power_report,$*,$@.tmp,$(POWER_ACTIVITY)) > $(POWER_DIR)/power_$*.log 2>&1 || { tail -20 $(POWER_DIR)/power_$*.log; exit 1; }
