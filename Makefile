@@ -68,11 +68,14 @@ endef
 inputs = $(eval $(call record_rule,$(1),$(2),$(3)))$(1)$(if $(DRY_RUN), $(filter $(B)/% build/%,$(2)))
 RECORDS := $(B)/records
 
+# CI unpacks a file for both levels at once, so each writes its own temporary
+# file.
 $(KIT)/%.lib:
 	mkdir -p $(KIT)
 	source=$(PLATFORM_DIR)/lib/NLDM/$*.lib; \
-	if [ -f $$source.gz ]; then zcat $$source.gz > $@.tmp; else cp $$source $@.tmp; fi; \
-	mv $@.tmp $@
+	temporary=$$(mktemp $@.XXXXXX); \
+	if [ -f $$source.gz ]; then zcat $$source.gz > $$temporary; else cp $$source $$temporary; fi; \
+	mv $$temporary $@
 
 $(B)/logs $(B)/reports:
 	mkdir -p $@
@@ -226,6 +229,17 @@ check: $(B)/6_place.odb flow/checks/floorplan.tcl
 check-negative: $(B)/6_place.odb flow/checks/floorplan.tcl flow/checks/negative.sh
 	flow/checks/negative.sh $(LEVEL)
 
+# No step of a built level may run with every tracked source newer than the
+# build. The negative target adds a placement rule that depends on its
+# script's date.
+REBUILD_TARGET ?= place
+.PHONY: rebuild-check rebuild-check-negative
+rebuild-check:
+	flow/checks/rebuild.sh $(LEVEL) $(REBUILD_TARGET)
+
+rebuild-check-negative:
+	flow/checks/rebuild_negative.sh $(LEVEL) $(REBUILD_TARGET)
+
 clean-level:
 	rm -rf $(B)
 
@@ -247,7 +261,7 @@ ci:
 	$(SIGNOFF) signoff/attic_ec.toml --only lock,design,bench,mutants,coverage --out build/signoff/attic_ec.ci
 	python3 -m pytest -q model
 	$(MAKE) reset-x reset-x-negative
-	$(MAKE) LEVEL=ec_tile place early check check-negative
+	$(MAKE) LEVEL=ec_tile place early check check-negative rebuild-check rebuild-check-negative
 	$(MAKE) scan-shift-tile scan-shift-negative SCAN_STAGE=6_place
 	$(MAKE) LEVEL=attic_ec synth early
 

@@ -44,7 +44,7 @@ if [ ${#scripts[@]} -gt 0 ]; then
 fi
 
 mkdir -p "$(dirname "$record")"
-new=$record.new
+new=$(mktemp "$record.XXXXXX")
 {
   for setting in "${settings[@]}"; do
     echo "setting $setting"
