@@ -249,21 +249,53 @@ run-tcl:
 	$(OPENROAD) $(SCRIPT)
 
 # both levels
-.PHONY: tile top ci
+.PHONY: tile top
 tile:
 	$(MAKE) LEVEL=ec_tile place
 
 top:
 	$(MAKE) LEVEL=attic_ec place
 
+# CI
+# The top's sign-off run, mostly its mutants (about 15 minutes at 12 jobs),
+# goes beside two lanes that hold the rest and take few cores; the tile's
+# flow keeps its pinned thread count. Each lane's output is printed whole
+# when it ends. A lane calls make once for each goal, since steps such as a
+# check and its negative target share files and must not run at once.
+CI_LANES := ci-top-signoff ci-tile-flow ci-checks
+CI_LANE_JOBS ?= 3
+CI_ONLY := lock,design,bench,mutants,coverage
+CI_MAKE := $(MAKE) --no-print-directory SIGNOFF_JOBS=$(CI_LANE_JOBS)
+.PHONY: ci $(CI_LANES)
 ci:
-	$(SIGNOFF) signoff/ec_tile.toml --only lock,design,bench,mutants,coverage --out build/signoff/ec_tile.ci
-	$(SIGNOFF) signoff/attic_ec.toml --only lock,design,bench,mutants,coverage --out build/signoff/attic_ec.ci
+	$(MAKE) --no-print-directory -j $(words $(CI_LANES)) --output-sync=recurse $(CI_LANES)
+
+ci-top-signoff:
+	@date '+%T $@ started'
+	$(SIGNOFF) signoff/attic_ec.toml --only $(CI_ONLY) --out build/signoff/attic_ec.ci
+	@date '+%T $@ ended'
+
+ci-tile-flow:
+	@date '+%T $@ started'
+	$(CI_MAKE) LEVEL=ec_tile place
+	$(CI_MAKE) LEVEL=ec_tile early
+	$(CI_MAKE) LEVEL=ec_tile check
+	$(CI_MAKE) LEVEL=ec_tile check-negative
+	$(CI_MAKE) LEVEL=ec_tile rebuild-check
+	$(CI_MAKE) LEVEL=ec_tile rebuild-check-negative
+	$(CI_MAKE) scan-shift-tile SCAN_STAGE=6_place
+	$(CI_MAKE) scan-shift-negative SCAN_STAGE=6_place
+	@date '+%T $@ ended'
+
+ci-checks:
+	@date '+%T $@ started'
+	signoff run -j $(CI_LANE_JOBS) signoff/ec_tile.toml --only $(CI_ONLY) --out build/signoff/ec_tile.ci
 	python3 -m pytest -q model
-	$(MAKE) reset-x reset-x-negative
-	$(MAKE) LEVEL=ec_tile place early check check-negative rebuild-check rebuild-check-negative
-	$(MAKE) scan-shift-tile scan-shift-negative SCAN_STAGE=6_place
-	$(MAKE) LEVEL=attic_ec synth early
+	$(CI_MAKE) reset-x
+	$(CI_MAKE) reset-x-negative
+	$(CI_MAKE) LEVEL=attic_ec synth
+	$(CI_MAKE) LEVEL=attic_ec early
+	@date '+%T $@ ended'
 
 # layout picture of the placed level
 .PHONY: picture

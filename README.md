@@ -112,8 +112,6 @@ Open, each listed in `signoff/pending` with its figure:
   in view is the data slew round of the ECO counting the tiles' input
   pins, with a slew limit on those pins in the tile's view; neither is
   made (`runs/release_runs.rst`).
-- Stages rebuild on file dates, not on their inputs' content, so a build
-  folder that comes back with new dates is rebuilt whole.
 - Weaknesses seen and not yet acted on: the top's placement crowds its
   logic at the west ring pins and along the channel between tile rows 1 and
   2 (`runs/attic_ec_final.png`); the tile's hold margin at FF is 6.7 ps.
@@ -126,11 +124,29 @@ The test command, which `.ci/run` calls on a clean checkout:
 make ci
 ```
 
-It runs `signoff run --only lock,design,bench,mutants,coverage` at both
-levels, the model's checks, the four-state reset run and its negative
-target, the tile's flow through detailed placement with its early sign-off
-run and the floorplan check (and that check's negative target), and the
-top's synthesis with its early sign-off run.
+It runs three lanes side by side and prints each lane's output when the
+lane ends:
+
+| lane | steps |
+|---|---|
+| `ci-top-signoff` | the top's `signoff run --only lock,design,bench,mutants,coverage` at 12 jobs, mostly its mutants |
+| `ci-tile-flow` | the tile's flow through detailed placement at 6 threads, its early sign-off run, the floorplan check, the rerun check, the negative targets of both checks, and the scan shift run on the placed tile with its negative target |
+| `ci-checks` | the tile's `signoff run --only lock,design,bench,mutants,coverage` at 3 jobs, the model's checks, the four-state reset run and its negative target, and the top's synthesis with its early sign-off run |
+
+A stage reruns when the content of its inputs changes, not their dates.
+Each stage depends on a record under `build/<level>/records/`, which
+`flow/record.sh` rewrites only when its content changes: the values of the
+environment variables that the stage's scripts read, the recipe's own
+settings and a checksum of every input file, among them the database of
+the stage before and, at the top, the tile's views. A changed setting
+therefore reruns only the stages whose scripts read it and those after
+them. Under `make -n` a record still sees a changed source or setting, but
+not a database that an earlier stage would write; there the rule also
+depends on its inputs' dates in the build, which shows every stage that
+would run. The rerun check (`make LEVEL=ec_tile rebuild-check`, with
+`REBUILD_TARGET=place` by default) fails if `make -n` would run any step
+of a built level with every tracked source taken as newer (`-W`), and its
+negative target adds a placement rule that depends on its script's date.
 
 `make signoff` rebuilds both levels from the RTL to GDS, runs `signoff run`
 in full on the tile and then the top, and then the project's own checks
