@@ -39,6 +39,11 @@ export CELL_LEFS := $(call kit_lefs,$(REPAIR_VT))
 export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 CELL_GDS := $(foreach vt,$(REPAIR_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
 
+# A make of the other level must not inherit this level's settings from the
+# environment, where that level's own file leaves them unset (the top's
+# MACRO_LEFS and PORT_HOLD_CORNER would reach the tile's stages).
+UNSET_LEVEL := env $(addprefix -u ,$(shell sed -n 's/^export \([A-Z0-9_]*\) .*/\1/p' flow/settings/$(LEVEL).mk))
+
 RTL := $(shell grep -o '"rtl/[^"]*"' designs/$(LEVEL).json | tr -d '"') designs/$(LEVEL).json
 MACRO_LEFS ?=
 MACRO_VIEWS ?=
@@ -52,20 +57,26 @@ all: place
 # fresh checkout or a touched source reruns nothing. The record holds the
 # recipe's own settings, the values of the environment variables that its
 # scripts read and a checksum of every input file, and flow/record.sh
-# rewrites it only when that content changes. Its recipe also runs under
-# make -n (+), since it writes nothing but the record.
-# Under make -n no step runs, so a record cannot see an earlier step's new
-# database; there a rule also depends on the dates of its inputs in the
-# build, which shows every step that would run, and at times one more.
+# rewrites it only when that content changes.
+# Under make -n the records are compared while the Makefile is read, and
+# never written. A rule whose record would change depends on FORCE there,
+# and every rule also depends on the dates of its inputs in the build, since
+# a record cannot see the database that an earlier step would write. That
+# lists every step that would run, and at times one more.
 # 1: record, 2: input files, 3: settings
 DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
+ifeq ($(DRY_RUN),)
 define record_rule
 $(1): private export RECORD_FILES = $(2)
 $(1): private export RECORD_SETTINGS = $(3)
 $(1): $(2) FORCE
-	+@flow/record.sh $$@
+	@flow/record.sh $$@
 endef
-inputs = $(eval $(call record_rule,$(1),$(2),$(3)))$(1)$(if $(DRY_RUN), $(filter $(B)/% build/%,$(2)))
+inputs = $(eval $(call record_rule,$(1),$(2),$(3)))$(1)
+else
+inputs = $(eval $(1):)$(1) $(filter $(B)/% build/%,$(2)) \
+  $(if $(shell RECORD_FILES='$(2)' RECORD_SETTINGS='$(3)' flow/record.sh --changed $(1)),FORCE)
+endif
 RECORDS := $(B)/records
 
 # CI unpacks a file for both levels at once, so each writes its own temporary
@@ -87,8 +98,9 @@ $(B)/1_synth.v: $(call inputs,$(RECORDS)/1_synth,$(RTL) flow/scripts/synth.tcl $
 
 # stages
 # Each stage reads the checkpoint of the one before and writes its own.
+# 1: stage, 2: checkpoint before, 3: script, 4: more inputs, 5: settings
 define stage
-$(B)/$(1).odb: $(call inputs,$(RECORDS)/$(1),$(2) flow/scripts/$(3).tcl flow/scripts/open.tcl $(4) $(SDC) $(LIBS_SS)) | $(B)/logs $(B)/reports
+$(B)/$(1).odb: $(call inputs,$(RECORDS)/$(1),$(2) flow/scripts/$(3).tcl flow/scripts/open.tcl $(4) $(SDC) $(LIBS_SS),$(5)) | $(B)/logs $(B)/reports
 	$(OPENROAD) flow/scripts/$(3).tcl > $(B)/logs/$(1).log 2>&1 || { tail -20 $(B)/logs/$(1).log; exit 1; }
 	$$(RUN_PORT_HOLD)
 endef
@@ -148,7 +160,7 @@ $(eval $(call eco_round,9_eco2,9_eco,$(ECO2_ENV)))
 $(B)/9_eco2.spef: $(call inputs,$(RECORDS)/9_eco2_extract,$(B)/9_eco2.odb flow/scripts/extract.tcl $(SDC) $(LIBS_SS),EXTRACT_STAGE=9_eco2)
 	EXTRACT_STAGE=9_eco2 $(OPENROAD) flow/scripts/extract.tcl > $(B)/logs/9_eco2_extract.log 2>&1 || { tail -20 $(B)/logs/9_eco2_extract.log; exit 1; }
 $(eval $(call eco_round,9_eco3,9_eco2,$(ECO3_ENV)))
-$(eval $(call stage,10_final,$(B)/$(ECO_LAST).odb,final,$(LIBS_FF)))
+$(eval $(call stage,10_final,$(B)/$(ECO_LAST).odb,final,$(LIBS_FF),FINAL_INPUT=$(ECO_LAST)))
 $(B)/10_final.odb: export FINAL_INPUT = $(ECO_LAST)
 
 floorplan: $(B)/2_floorplan.odb
@@ -202,7 +214,7 @@ $(HANDOFF)/%.lib: build/ec_tile/%.lib
 .PHONY: bumps
 bumps: signoff/attic_ec.bumps.toml
 signoff/attic_ec.bumps.toml: $(call inputs,build/attic_ec/records/bumps,build/attic_ec/3_pdn.odb flow/scripts/bump_sources.tcl)
-	$(MAKE) LEVEL=attic_ec bump-sources
+	$(UNSET_LEVEL) $(MAKE) LEVEL=attic_ec bump-sources
 .PHONY: bump-sources
 bump-sources:
 	BUMP_SOURCES=signoff/attic_ec.bumps.toml $(OPENROAD) flow/scripts/bump_sources.tcl > $(B)/logs/bumps.log 2>&1 || { tail -20 $(B)/logs/bumps.log; exit 1; }
@@ -210,9 +222,9 @@ bump-sources:
 # the tile's views, built by its own level
 ifneq ($(LEVEL),ec_tile)
 build/ec_tile/ec_tile.lef: FORCE
-	$(MAKE) LEVEL=ec_tile $@
+	$(UNSET_LEVEL) $(MAKE) LEVEL=ec_tile $@
 build/ec_tile/ec_tile_%.lib: FORCE
-	$(MAKE) LEVEL=ec_tile $@
+	$(UNSET_LEVEL) $(MAKE) LEVEL=ec_tile $@
 endif
 .PHONY: FORCE
 FORCE:
@@ -265,7 +277,7 @@ top:
 CI_LANES := ci-top-signoff ci-tile-flow ci-checks
 CI_LANE_JOBS ?= 3
 CI_ONLY := lock,design,bench,mutants,coverage
-CI_MAKE := $(MAKE) --no-print-directory SIGNOFF_JOBS=$(CI_LANE_JOBS)
+CI_FLAGS := --no-print-directory SIGNOFF_JOBS=$(CI_LANE_JOBS)
 .PHONY: ci $(CI_LANES)
 ci:
 	$(MAKE) --no-print-directory -j $(words $(CI_LANES)) --output-sync=recurse $(CI_LANES)
@@ -277,24 +289,24 @@ ci-top-signoff:
 
 ci-tile-flow:
 	@date '+%T $@ started'
-	$(CI_MAKE) LEVEL=ec_tile place
-	$(CI_MAKE) LEVEL=ec_tile early
-	$(CI_MAKE) LEVEL=ec_tile check
-	$(CI_MAKE) LEVEL=ec_tile check-negative
-	$(CI_MAKE) LEVEL=ec_tile rebuild-check
-	$(CI_MAKE) LEVEL=ec_tile rebuild-check-negative
-	$(CI_MAKE) scan-shift-tile SCAN_STAGE=6_place
-	$(CI_MAKE) scan-shift-negative SCAN_STAGE=6_place
+	$(UNSET_LEVEL) $(MAKE) $(CI_FLAGS) LEVEL=ec_tile place
+	$(UNSET_LEVEL) $(MAKE) $(CI_FLAGS) LEVEL=ec_tile early
+	$(UNSET_LEVEL) $(MAKE) $(CI_FLAGS) LEVEL=ec_tile check
+	$(UNSET_LEVEL) $(MAKE) $(CI_FLAGS) LEVEL=ec_tile check-negative
+	$(UNSET_LEVEL) $(MAKE) $(CI_FLAGS) LEVEL=ec_tile rebuild-check
+	$(UNSET_LEVEL) $(MAKE) $(CI_FLAGS) LEVEL=ec_tile rebuild-check-negative
+	$(MAKE) $(CI_FLAGS) scan-shift-tile SCAN_STAGE=6_place
+	$(MAKE) $(CI_FLAGS) scan-shift-negative SCAN_STAGE=6_place
 	@date '+%T $@ ended'
 
 ci-checks:
 	@date '+%T $@ started'
 	signoff run -j $(CI_LANE_JOBS) signoff/ec_tile.toml --only $(CI_ONLY) --out build/signoff/ec_tile.ci
 	python3 -m pytest -q model
-	$(CI_MAKE) reset-x
-	$(CI_MAKE) reset-x-negative
-	$(CI_MAKE) LEVEL=attic_ec synth
-	$(CI_MAKE) LEVEL=attic_ec early
+	$(MAKE) $(CI_FLAGS) reset-x
+	$(MAKE) $(CI_FLAGS) reset-x-negative
+	$(UNSET_LEVEL) $(MAKE) $(CI_FLAGS) LEVEL=attic_ec synth
+	$(UNSET_LEVEL) $(MAKE) $(CI_FLAGS) LEVEL=attic_ec early
 	@date '+%T $@ ended'
 
 # layout picture of the placed level

@@ -1,12 +1,18 @@
 #!/usr/bin/env bash
-# usage: RECORD_FILES=... RECORD_SETTINGS=... flow/record.sh RECORD
+# usage: RECORD_FILES=... RECORD_SETTINGS=... flow/record.sh [--changed] RECORD
 # Writes RECORD only when its content changes: the settings as given, the
 # value of every environment variable that the Tcl scripts among the files
 # read (and the scripts they source from flow/scripts), and a checksum of
 # each file. A setting NAME=VALUE is also put in the environment, as the
-# recipe does for its own session.
+# recipe does for its own session. With --changed, for make -n, it writes
+# nothing and prints "changed" when the record would change.
 set -euo pipefail
 
+compare=0
+if [ "$1" = --changed ]; then
+  compare=1
+  shift
+fi
 record=$1
 read -r -a files <<< "${RECORD_FILES?}"
 read -r -a settings <<< "${RECORD_SETTINGS-}"
@@ -43,8 +49,51 @@ if [ ${#scripts[@]} -gt 0 ]; then
     | sed -E 's/^env\((.*)\)$/\1/; s/^eco_setting //' | sort -u)
 fi
 
-mkdir -p "$(dirname "$record")"
-new=$(mktemp "$record.XXXXXX")
+# checksums
+# A file's checksum is kept in the folder's checksums file with its size and
+# time, and taken from there while both are unchanged, since every stage
+# reads the same kit Liberty files. Only a record's own make adds to it.
+cache=$(dirname "$record")/checksums
+declare -A known=()
+if [ -f "$cache" ]; then
+  while read -r stamp sum path; do
+    known["$stamp $path"]=$sum
+  done < "$cache"
+fi
+mapfile -t inputs < <(printf '%s\n' "${files[@]}" "${scripts[@]}" | sort -u)
+present=()
+for file in "${inputs[@]}"; do
+  [ -f "$file" ] && present+=("$file")
+done
+declare -A stamps=() sums=()
+unknown=()
+if [ ${#present[@]} -gt 0 ]; then
+  while read -r stamp path; do
+    stamps[$path]=$stamp
+    if [ -n "${known["$stamp $path"]-}" ]; then
+      sums[$path]=${known["$stamp $path"]}
+    else
+      unknown+=("$path")
+    fi
+  done < <(stat -c '%s:%.9Y %n' -- "${present[@]}")
+fi
+if [ ${#unknown[@]} -gt 0 ]; then
+  while read -r sum path; do
+    sums[$path]=$sum
+    if [ $compare = 0 ]; then
+      mkdir -p "$(dirname "$cache")"
+      echo "${stamps[$path]} $sum $path" >> "$cache"
+    fi
+  done < <(md5sum -- "${unknown[@]}")
+fi
+
+if [ $compare = 1 ]; then
+  new=$(mktemp)
+  trap 'rm -f "$new"' EXIT
+else
+  mkdir -p "$(dirname "$record")"
+  new=$(mktemp "$record.XXXXXX")
+fi
 {
   for setting in "${settings[@]}"; do
     echo "setting $setting"
@@ -56,9 +105,9 @@ new=$(mktemp "$record.XXXXXX")
       echo "env $name unset"
     fi
   done
-  for file in $(printf '%s\n' "${files[@]}" "${scripts[@]}" | sort -u); do
-    if [ -f "$file" ]; then
-      md5sum -- "$file"
+  for file in "${inputs[@]}"; do
+    if [ -n "${sums[$file]-}" ]; then
+      echo "${sums[$file]}  $file"
     else
       # only under make -n, where an earlier step has not been run
       echo "missing $file"
@@ -67,7 +116,11 @@ new=$(mktemp "$record.XXXXXX")
 } > "$new"
 
 if cmp -s "$new" "$record"; then
-  rm "$new"
+  [ $compare = 1 ] || rm "$new"
+  exit 0
+fi
+if [ $compare = 1 ]; then
+  echo changed
   exit 0
 fi
 if [ -f "$record" ]; then

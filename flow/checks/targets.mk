@@ -8,7 +8,7 @@ CHECK_RUN = LEVEL=$(LEVEL) CHECK_ODB=$(TARGETS_ODB)
 TILE_CLOCK = $(CHECK_ROOT)/ec_tile/clock.log
 
 # The top's skew adds each tile's own insertion, which the tile's run gives.
-TILE_CLOCK_RUN = $(if $(filter attic_ec,$(LEVEL)),$(MAKE) LEVEL=ec_tile CHECK_ROOT=$(CHECK_ROOT) check-clock,true)
+TILE_CLOCK_RUN = $(if $(filter attic_ec,$(LEVEL)),$(UNSET_LEVEL) $(MAKE) LEVEL=ec_tile CHECK_ROOT=$(CHECK_ROOT) check-clock,true)
 
 .PHONY: check-targets check-cells check-layout check-clock
 .PHONY: check-targets-negative check-cells-negative check-layout-negative check-clock-negative
