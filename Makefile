@@ -59,10 +59,11 @@ all: place
 # scripts read and a checksum of every input file, and flow/record.sh
 # rewrites it only when that content changes.
 # Under make -n the records are compared while the Makefile is read, and
-# never written. A rule whose record would change depends on FORCE there,
-# and every rule also depends on the dates of its inputs in the build, since
-# a record cannot see the database that an earlier step would write. That
-# lists every step that would run, and at times one more.
+# never written. A rule whose record would change, or cannot be compared,
+# depends on FORCE there, and every rule also depends on the dates of its
+# inputs in the build, since a record cannot see the database that an
+# earlier step would write. That lists every step that would run, and at
+# times one more.
 # 1: record, 2: input files, 3: settings
 DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
 ifeq ($(DRY_RUN),)
@@ -75,7 +76,7 @@ endef
 inputs = $(eval $(call record_rule,$(1),$(2),$(3)))$(1)
 else
 inputs = $(eval $(1):)$(1) $(filter $(B)/% build/%,$(2)) \
-  $(if $(shell RECORD_FILES='$(2)' RECORD_SETTINGS='$(3)' flow/record.sh --changed $(1)),FORCE)
+  $(if $(shell RECORD_FILES='$(2)' RECORD_SETTINGS='$(3)' flow/record.sh --changed $(1) || echo failed),FORCE)
 endif
 RECORDS := $(B)/records
 

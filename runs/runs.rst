@@ -230,3 +230,14 @@ the deck. Commits name the tree that the run was made on.
      - unchanged
      - c58dd8d
      - `Release runs <release_runs.rst>`_
+   * - input records, tile
+     - ec_tile
+     - global route, then the tree stage and global route again twice
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not run
+     - unchanged
+     - edd0c1f
+     - `Rebuilds on input content <content_rebuild.rst>`_
