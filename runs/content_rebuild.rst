@@ -29,9 +29,9 @@ wherever the tile's own file leaves them unset (``MACRO_LEFS``,
 ``PORT_HOLD_CORNER`` and the ``PORT_SKEW_`` settings). With records, every
 tile stage would have rerun under the top, and a tile stage rebuilt there
 would have run the port hold session as well. A make of the other level
-now unsets the calling level's settings first (``UNSET_LEVEL``). Builds
-where the tile was made on its own before the top, as ``make signoff``
-does, were not affected. On the demonstration's tile below, built to global
+now unsets the calling level's settings first (``UNSET_LEVEL``). Since
+``make signoff`` builds the tile on its own before the top, its layouts
+should not have been affected, which was not checked. On the demonstration's tile below, built to global
 route, ``make -n LEVEL=attic_ec floorplan`` now lists the tile's stages
 from detailed route on, for the views that it lacks, and none of the built
 ones.
@@ -99,8 +99,7 @@ The rerun check's negative target adds a rule that makes ``6_place.odb``
 depend on ``flow/scripts/detail_place.tcl`` by date, as every stage did
 before. On the touched checkout the check failed on it before any ``-W``,
 listing the placement, tree and route stages. In CI, on an untouched
-clone, it failed in the ``-W`` step (``FAIL: with every tracked source
-newer, make would run 1 lines of ec_tile place``).
+clone, it failed in the ``-W`` step.
 
 CI
 --
@@ -130,9 +129,27 @@ were added.
      - 44ee9dd
      - 0
      - 931 s (top's mutants 928 s)
+   * - ``.ci/run`` on a clean clone, three lanes
+     - fdaa646
+     - 0
+     - 1,359 s (top's mutants 1,356 s)
 
 Each clean run used ``env -i`` with only the system paths, ``FLOW_HOME``,
-``PYTHON_EXE`` and an empty ``HOME``.
+``PYTHON_EXE`` and an empty ``HOME``. The machine was shared in both. At
+44ee9dd the tile's 6-thread build for the demonstration ran beside the CI
+for its first 15 minutes. At fdaa646 a 12-thread detailed route of another
+build ran throughout (load average 15 to 20), and the top's mutants took
+1,356 s against 923 s to 928 s in the other runs, so the lanes' own time is
+nearer the first figure. The lanes at fdaa646 took::
+
+   01:57:21 ci-checks started      02:05:25 ci-checks ended
+   01:57:21 ci-tile-flow started   02:14:45 ci-tile-flow ended
+   01:57:21 ci-top-signoff started 02:19:59 ci-top-signoff ended
+
+and every check passed there, the rerun check among them::
+
+   pass: with all 128 tracked sources newer, no step of ec_tile place runs
+   pass: dated_stage: FAIL: with every tracked source newer, make would run 1 lines of ec_tile place
 
 Not checked
 -----------
@@ -146,4 +163,6 @@ Not checked
   kit's Tcl files under ``PLATFORM_DIR``) and the tools' versions are
   recorded by name only.
 - The top's mutants item sets the CI time, and no way to split it across
-  runs of sign-off was sought.
+  runs of sign-off was sought. The 20-minute aim was met at 44ee9dd
+  (931 s) and missed at fdaa646 (1,359 s) under the other build's load;
+  the lanes were not timed again on a quiet machine.

@@ -241,3 +241,14 @@ the deck. Commits name the tree that the run was made on.
      - unchanged
      - edd0c1f
      - `Rebuilds on input content <content_rebuild.rst>`_
+   * - CI in three lanes, clean clone
+     - both
+     - tile placed, top synthesized
+     - as in CI before
+     -
+     -
+     -
+     -
+     - passed in 931 s at 44ee9dd and in 1,359 s at fdaa646 under another build's load (1,594 s in sequence)
+     - fdaa646
+     - `Rebuilds on input content <content_rebuild.rst>`_

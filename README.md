@@ -125,7 +125,10 @@ make ci
 ```
 
 It runs three lanes side by side and prints each lane's output when the
-lane ends:
+lane ends. On a clean clone it took 931 s at 44ee9dd and 1,359 s at
+fdaa646, the second while another 12-thread detailed route shared the
+machine, against 1,594 s with the same steps in sequence. The top's
+mutants set that time (`runs/content_rebuild.rst`).
 
 | lane | steps |
 |---|---|
@@ -140,10 +143,11 @@ environment variables that the stage's scripts read, the recipe's own
 settings and a checksum of every input file, among them the database of
 the stage before and, at the top, the tile's views. A changed setting
 therefore reruns only the stages whose scripts read it and those after
-them. Under `make -n` a record still sees a changed source or setting, but
-not a database that an earlier stage would write; there the rule also
-depends on its inputs' dates in the build, which shows every stage that
-would run. The rerun check (`make LEVEL=ec_tile rebuild-check`, with
+them. Under `make -n` the records are compared and never written, and a
+rule also depends on its inputs' dates in the build, since a record cannot
+see a database that an earlier stage would write. A build folder made
+before the records has none, so its first `make` reruns each stage once.
+The rerun check (`make LEVEL=ec_tile rebuild-check`, with
 `REBUILD_TARGET=place` by default) fails if `make -n` would run any step
 of a built level with every tracked source taken as newer (`-W`), and its
 negative target adds a placement rule that depends on its script's date.
