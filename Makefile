@@ -39,6 +39,11 @@ export CELL_LEFS := $(call kit_lefs,$(REPAIR_VT))
 export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 CELL_GDS := $(foreach vt,$(REPAIR_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
 
+# A make of the other level must not inherit this level's settings from the
+# environment, where that level's own file leaves them unset (the top's
+# MACRO_LEFS and PORT_HOLD_CORNER would reach the tile's stages).
+UNSET_LEVEL := env $(addprefix -u ,$(shell sed -n 's/^export \([A-Z0-9_]*\) .*/\1/p' flow/settings/$(LEVEL).mk))
+
 RTL := $(shell grep -o '"rtl/[^"]*"' designs/$(LEVEL).json | tr -d '"') designs/$(LEVEL).json
 MACRO_LEFS ?=
 MACRO_VIEWS ?=
@@ -47,24 +52,56 @@ export MACRO_LEFS
 .PHONY: all synth floorplan pdn scan gplace place cts grt route final abstract early check clean-level
 all: place
 
+# input records
+# A rule depends on a record of its inputs rather than on their dates, so a
+# fresh checkout or a touched source reruns nothing. The record holds the
+# recipe's own settings, the values of the environment variables that its
+# scripts read and a checksum of every input file, and flow/record.sh
+# rewrites it only when that content changes.
+# Under make -n the records are compared while the Makefile is read, and
+# never written. A rule whose record would change, or cannot be compared,
+# depends on FORCE there, and every rule also depends on the dates of its
+# inputs in the build, since a record cannot see the database that an
+# earlier step would write. That lists every step that would run, and at
+# times one more.
+# 1: record, 2: input files, 3: settings
+DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
+ifeq ($(DRY_RUN),)
+define record_rule
+$(1): private export RECORD_FILES = $(2)
+$(1): private export RECORD_SETTINGS = $(3)
+$(1): $(2) FORCE
+	@flow/record.sh $$@
+endef
+inputs = $(eval $(call record_rule,$(1),$(2),$(3)))$(1)
+else
+inputs = $(eval $(1):)$(1) $(filter $(B)/% build/%,$(2)) \
+  $(if $(shell RECORD_FILES='$(2)' RECORD_SETTINGS='$(3)' flow/record.sh --changed $(1) || echo failed),FORCE)
+endif
+RECORDS := $(B)/records
+
+# CI unpacks a file for both levels at once, so each writes its own temporary
+# file.
 $(KIT)/%.lib:
 	mkdir -p $(KIT)
 	source=$(PLATFORM_DIR)/lib/NLDM/$*.lib; \
-	if [ -f $$source.gz ]; then zcat $$source.gz > $@.tmp; else cp $$source $@.tmp; fi; \
-	mv $@.tmp $@
+	temporary=$$(mktemp $@.XXXXXX); \
+	if [ -f $$source.gz ]; then zcat $$source.gz > $$temporary; else cp $$source $$temporary; fi; \
+	mv $$temporary $@
 
 $(B)/logs $(B)/reports:
 	mkdir -p $@
 
 # synthesis
 synth: $(B)/1_synth.v
-$(B)/1_synth.v: $(RTL) flow/scripts/synth.tcl flow/settings/$(LEVEL).mk $(SYNTH_LIBS) | $(B)/logs $(B)/reports
+$(B)/1_synth.v: $(call inputs,$(RECORDS)/1_synth,$(RTL) flow/scripts/synth.tcl $(SYNTH_LIBS)) | $(B)/logs $(B)/reports
 	yosys -c flow/scripts/synth.tcl -l $(B)/logs/1_synth.log > /dev/null || { tail -20 $(B)/logs/1_synth.log; exit 1; }
 
 # stages
 # Each stage reads the checkpoint of the one before and writes its own.
+# 1: stage, 2: checkpoint before, 3: script, 4: more inputs, 5: settings
 define stage
-$(B)/$(1).odb: $(2) flow/scripts/$(3).tcl flow/scripts/open.tcl $(4) $(SDC) flow/settings/$(LEVEL).mk $(LIBS_SS) | $(B)/logs $(B)/reports
+$(B)/$(1).odb: $(call inputs,$(RECORDS)/$(1),$(2) flow/scripts/$(3).tcl flow/scripts/open.tcl $(4) $(SDC) $(LIBS_SS),$(5)) | $(B)/logs $(B)/reports
 	$(OPENROAD) flow/scripts/$(3).tcl > $(B)/logs/$(1).log 2>&1 || { tail -20 $(B)/logs/$(1).log; exit 1; }
 	$$(RUN_PORT_HOLD)
 endef
@@ -85,7 +122,7 @@ $(B)/7_cts.odb: private RUN_PORT_HOLD = $(OPENROAD) flow/scripts/port_hold.tcl >
 endif
 $(eval $(call stage,8_grt,$(B)/7_cts.odb,global_route,$(LIBS_FF) flow/scripts/port_skew.tcl))
 $(eval $(call stage,9_route,$(B)/8_grt.odb,detail_route))
-$(B)/9_route.spef: $(B)/9_route.odb flow/scripts/extract.tcl
+$(B)/9_route.spef: $(call inputs,$(RECORDS)/9_route_extract,$(B)/9_route.odb flow/scripts/extract.tcl $(SDC) $(LIBS_SS))
 	$(OPENROAD) flow/scripts/extract.tcl > $(B)/logs/9_extract.log 2>&1 || { tail -20 $(B)/logs/9_extract.log; exit 1; }
 # The ECO repairs and places in one session (<round>_place) and routes in
 # another. A detailed route that stops on DRT-1231 (a pin without an access
@@ -104,9 +141,9 @@ ECO_ROUNDS ?= 1
 ECO_LAST := $(if $(filter 0,$(ECO_ROUNDS)),9_route,$(if $(filter 3,$(ECO_ROUNDS)),9_eco3,$(if $(filter 2,$(ECO_ROUNDS)),9_eco2,9_eco)))
 # 1: round, 2: database it starts from, 3: settings of the round
 define eco_round
-$(B)/$(1)_place.odb: $(B)/$(2).odb $(B)/$(2).spef flow/scripts/eco.tcl flow/scripts/open.tcl $(LIBS_FF) $(SDC) flow/settings/$(LEVEL).mk $(LIBS_SS) | $(B)/logs $(B)/reports
+$(B)/$(1)_place.odb: $(call inputs,$(RECORDS)/$(1)_place,$(B)/$(2).odb $(B)/$(2).spef flow/scripts/eco.tcl flow/scripts/open.tcl $(LIBS_FF) $(SDC) $(LIBS_SS),ECO_IN=$(2) ECO_OUT=$(1) $(3)) | $(B)/logs $(B)/reports
 	env ECO_IN=$(2) ECO_OUT=$(1) $(3) $(OPENROAD) flow/scripts/eco.tcl > $(B)/logs/$(1)_place.log 2>&1 || { tail -20 $(B)/logs/$(1)_place.log; exit 1; }
-$(B)/$(1).odb: $(B)/$(1)_place.odb flow/scripts/eco_route.tcl
+$(B)/$(1).odb: $(call inputs,$(RECORDS)/$(1)_route,$(B)/$(1)_place.odb flow/scripts/eco_route.tcl $(SDC) $(LIBS_SS),ECO_OUT=$(1) THREADS=$(ECO_ROUTE_THREADS) ECO_ROUTE_RETRIES=$(ECO_ROUTE_RETRIES) ECO_ROUTE_UNROUTE $(ECO_ROUTE_UNROUTE))
 	rm -f $(B)/$(1)_retry.txt
 	for pin in $$(ECO_ROUTE_UNROUTE); do echo "$$$$pin" >> $(B)/$(1)_retry.txt; done
 	n=0; while :; do \
@@ -119,13 +156,13 @@ $(B)/$(1).odb: $(B)/$(1)_place.odb flow/scripts/eco_route.tcl
 	done
 endef
 $(eval $(call eco_round,9_eco,9_route,))
-$(B)/9_eco.spef: $(B)/9_eco.odb flow/scripts/extract.tcl
+$(B)/9_eco.spef: $(call inputs,$(RECORDS)/9_eco_extract,$(B)/9_eco.odb flow/scripts/extract.tcl $(SDC) $(LIBS_SS),EXTRACT_STAGE=9_eco)
 	EXTRACT_STAGE=9_eco $(OPENROAD) flow/scripts/extract.tcl > $(B)/logs/9_eco_extract.log 2>&1 || { tail -20 $(B)/logs/9_eco_extract.log; exit 1; }
 $(eval $(call eco_round,9_eco2,9_eco,$(ECO2_ENV)))
-$(B)/9_eco2.spef: $(B)/9_eco2.odb flow/scripts/extract.tcl
+$(B)/9_eco2.spef: $(call inputs,$(RECORDS)/9_eco2_extract,$(B)/9_eco2.odb flow/scripts/extract.tcl $(SDC) $(LIBS_SS),EXTRACT_STAGE=9_eco2)
 	EXTRACT_STAGE=9_eco2 $(OPENROAD) flow/scripts/extract.tcl > $(B)/logs/9_eco2_extract.log 2>&1 || { tail -20 $(B)/logs/9_eco2_extract.log; exit 1; }
 $(eval $(call eco_round,9_eco3,9_eco2,$(ECO3_ENV)))
-$(eval $(call stage,10_final,$(B)/$(ECO_LAST).odb,final,$(LIBS_FF)))
+$(eval $(call stage,10_final,$(B)/$(ECO_LAST).odb,final,$(LIBS_FF),FINAL_INPUT=$(ECO_LAST)))
 $(B)/10_final.odb: export FINAL_INPUT = $(ECO_LAST)
 
 floorplan: $(B)/2_floorplan.odb
@@ -142,10 +179,10 @@ final: $(B)/10_final.odb $(B)/10_final.gds
 # KLayout finds the LEF files relative to the DEF, so the technology file is
 # written into the build beside it.
 KLAYOUT_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
-$(B)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt flow/settings/$(LEVEL).mk
-	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+$(B)/klayout.lyt: $(call inputs,$(RECORDS)/klayout,$(PLATFORM_DIR)/KLayout/asap7.lyt $(KLAYOUT_LEFS))
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $@ \
 	  --lef-files $(KLAYOUT_LEFS) --reference-dir $(B) --map-files
-$(B)/10_final.gds: $(B)/10_final.odb $(B)/klayout.lyt $(MACRO_GDS)
+$(B)/10_final.gds: $(call inputs,$(RECORDS)/10_gds,$(B)/10_final.odb $(B)/klayout.lyt $(CELL_GDS) $(MACRO_GDS),DESIGN=$(DESIGN))
 	klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(B)/10_final.def \
 	  -rd in_files="$(CELL_GDS) $(MACRO_GDS)" -rd seal_file="" -rd out_file=$@ \
 	  -rd tech_file=$(B)/klayout.lyt -rd layer_map="" \
@@ -153,9 +190,11 @@ $(B)/10_final.gds: $(B)/10_final.odb $(B)/klayout.lyt $(MACRO_GDS)
 
 # views of the routed block for the level above
 abstract: $(B)/$(DESIGN).lef $(B)/$(DESIGN)_ss.lib $(B)/$(DESIGN)_ff.lib $(B)/$(DESIGN)_tt.lib
-$(B)/$(DESIGN).lef: $(B)/10_final.odb flow/scripts/abstract_lef.tcl flow/settings/$(LEVEL).mk
+$(B)/$(DESIGN).lef: $(call inputs,$(RECORDS)/abstract_lef,$(B)/10_final.odb flow/scripts/abstract_lef.tcl)
 	$(OPENROAD) flow/scripts/abstract_lef.tcl > $(B)/logs/abstract_lef.log 2>&1 || { tail -20 $(B)/logs/abstract_lef.log; exit 1; }
-$(B)/$(DESIGN)_%.lib: $(B)/10_final.odb flow/scripts/timing_model.tcl flow/scripts/open.tcl $(SDC) $(LIBS_SS) $(LIBS_FF) $(LIBS_TT)
+# The corners share one record, since only CORNER, which names the file,
+# differs between them.
+$(B)/$(DESIGN)_%.lib: $(call inputs,$(RECORDS)/timing_model,$(B)/10_final.odb flow/scripts/timing_model.tcl flow/scripts/open.tcl $(SDC) $(LIBS_SS) $(LIBS_FF) $(LIBS_TT))
 	CORNER=$* $(OPENROAD) flow/scripts/timing_model.tcl > $(B)/logs/timing_model_$*.log 2>&1 || { tail -20 $(B)/logs/timing_model_$*.log; exit 1; }
 $(B)/$(DESIGN)_%.sdc: $(B)/10_final.odb flow/scripts/mode_sdc.tcl flow/scripts/open.tcl $(SDC) $(LIBS_SS)
 	SDC_MODE=$* MODE_SDC=$@ $(OPENROAD) flow/scripts/mode_sdc.tcl > $(B)/logs/mode_sdc_$*.log 2>&1 || { tail -20 $(B)/logs/mode_sdc_$*.log; exit 1; }
@@ -190,8 +229,8 @@ views/$(DESIGN)/%: $(B)/%
 # sign-off's power sources at the top's bumps
 .PHONY: bumps
 bumps: signoff/attic_ec.bumps.toml
-signoff/attic_ec.bumps.toml: build/attic_ec/3_pdn.odb flow/scripts/bump_sources.tcl
-	$(MAKE) LEVEL=attic_ec bump-sources
+signoff/attic_ec.bumps.toml: $(call inputs,build/attic_ec/records/bumps,build/attic_ec/3_pdn.odb flow/scripts/bump_sources.tcl)
+	$(UNSET_LEVEL) $(MAKE) LEVEL=attic_ec bump-sources
 .PHONY: bump-sources
 bump-sources:
 	BUMP_SOURCES=signoff/attic_ec.bumps.toml $(OPENROAD) flow/scripts/bump_sources.tcl > $(B)/logs/bumps.log 2>&1 || { tail -20 $(B)/logs/bumps.log; exit 1; }
@@ -199,9 +238,9 @@ bump-sources:
 # the tile's views, built by its own level
 ifneq ($(LEVEL),ec_tile)
 build/ec_tile/ec_tile.lef: FORCE
-	$(MAKE) LEVEL=ec_tile $@
+	$(UNSET_LEVEL) $(MAKE) LEVEL=ec_tile $@
 build/ec_tile/ec_tile_%.lib: FORCE
-	$(MAKE) LEVEL=ec_tile $@
+	$(UNSET_LEVEL) $(MAKE) LEVEL=ec_tile $@
 endif
 .PHONY: FORCE
 FORCE:
@@ -218,6 +257,17 @@ check: $(B)/6_place.odb flow/checks/floorplan.tcl
 check-negative: $(B)/6_place.odb flow/checks/floorplan.tcl flow/checks/negative.sh
 	flow/checks/negative.sh $(LEVEL)
 
+# No step of a built level may run with every tracked source newer than the
+# build. The negative target adds a placement rule that depends on its
+# script's date.
+REBUILD_TARGET ?= place
+.PHONY: rebuild-check rebuild-check-negative
+rebuild-check:
+	flow/checks/rebuild.sh $(LEVEL) $(REBUILD_TARGET)
+
+rebuild-check-negative:
+	flow/checks/rebuild_negative.sh $(LEVEL) $(REBUILD_TARGET)
+
 clean-level:
 	rm -rf $(B)
 
@@ -227,26 +277,58 @@ run-tcl:
 	$(OPENROAD) $(SCRIPT)
 
 # both levels
-.PHONY: tile top ci
+.PHONY: tile top
 tile:
 	$(MAKE) LEVEL=ec_tile place
 
 top:
 	$(MAKE) LEVEL=attic_ec place
 
+# CI
+# The top's sign-off run, mostly its mutants (about 15 minutes at 12 jobs),
+# goes beside two lanes that hold the rest and take few cores; the tile's
+# flow keeps its pinned thread count. Each lane's output is printed whole
+# when it ends. A lane calls make once for each goal, since steps such as a
+# check and its negative target share files and must not run at once.
+CI_LANES := ci-top-signoff ci-tile-flow ci-checks
+CI_LANE_JOBS ?= 3
+CI_ONLY := lock,design,bench,mutants,coverage
+CI_FLAGS := --no-print-directory SIGNOFF_JOBS=$(CI_LANE_JOBS)
+.PHONY: ci $(CI_LANES)
 ci:
-	$(SIGNOFF) signoff/ec_tile.toml --only lock,design,bench,mutants,coverage --out build/signoff/ec_tile.ci
-	$(SIGNOFF) signoff/attic_ec.toml --only lock,design,bench,mutants,coverage --out build/signoff/attic_ec.ci
+	$(MAKE) --no-print-directory -j $(words $(CI_LANES)) --output-sync=recurse $(CI_LANES)
+
+ci-top-signoff:
+	@date '+%T $@ started'
+	$(SIGNOFF) signoff/attic_ec.toml --only $(CI_ONLY) --out build/signoff/attic_ec.ci
+	@date '+%T $@ ended'
+
+ci-tile-flow:
+	@date '+%T $@ started'
+	$(UNSET_LEVEL) $(MAKE) $(CI_FLAGS) LEVEL=ec_tile place
+	$(UNSET_LEVEL) $(MAKE) $(CI_FLAGS) LEVEL=ec_tile early
+	$(UNSET_LEVEL) $(MAKE) $(CI_FLAGS) LEVEL=ec_tile check
+	$(UNSET_LEVEL) $(MAKE) $(CI_FLAGS) LEVEL=ec_tile check-negative
+	$(UNSET_LEVEL) $(MAKE) $(CI_FLAGS) LEVEL=ec_tile rebuild-check
+	$(UNSET_LEVEL) $(MAKE) $(CI_FLAGS) LEVEL=ec_tile rebuild-check-negative
+	$(MAKE) $(CI_FLAGS) scan-shift-tile SCAN_STAGE=6_place
+	$(MAKE) $(CI_FLAGS) scan-shift-negative SCAN_STAGE=6_place
+	@date '+%T $@ ended'
+
+ci-checks:
+	@date '+%T $@ started'
+	signoff run -j $(CI_LANE_JOBS) signoff/ec_tile.toml --only $(CI_ONLY) --out build/signoff/ec_tile.ci
 	python3 -m pytest -q model
-	$(MAKE) reset-x reset-x-negative
-	$(MAKE) LEVEL=ec_tile place early check check-negative
-	$(MAKE) scan-shift-tile scan-shift-negative SCAN_STAGE=6_place
-	$(MAKE) LEVEL=attic_ec synth early
+	$(MAKE) $(CI_FLAGS) reset-x
+	$(MAKE) $(CI_FLAGS) reset-x-negative
+	$(UNSET_LEVEL) $(MAKE) $(CI_FLAGS) LEVEL=attic_ec synth
+	$(UNSET_LEVEL) $(MAKE) $(CI_FLAGS) LEVEL=attic_ec early
+	@date '+%T $@ ended'
 
 # layout picture of the placed level
 .PHONY: picture
 picture: $(B)/10_final.png
-$(B)/%.png: $(B)/%.odb flow/scripts/layout_picture.tcl flow/scripts/layout_picture.py | $(B)/logs
+$(B)/%.png: $(B)/%.odb $(call inputs,$(RECORDS)/picture,flow/scripts/layout_picture.tcl flow/scripts/layout_picture.py) | $(B)/logs
 	PICTURE_INPUT=$(B)/$*.odb PICTURE_TEXT=$(B)/$*.layout.txt \
 	  $(OPENROAD) flow/scripts/layout_picture.tcl > $(B)/logs/layout_picture.log 2>&1 || { tail -20 $(B)/logs/layout_picture.log; exit 1; }
 	$(PYTHON_EXE) flow/scripts/layout_picture.py $(B)/$*.layout.txt $@

@@ -120,8 +120,6 @@ Open (the first three stand in `signoff/pending` with their figures):
   obstructions, setup and input hold agree. An early view of each corner
   for the hold side is the repair in view; it is not made
   (`runs/handoff_views.rst`).
-- Stages rebuild on file dates, not on their inputs' content, so a build
-  folder that comes back with new dates is rebuilt whole.
 - Weaknesses seen and not yet acted on: the top's placement crowds its
   logic at the west ring pins and along the channel between tile rows 1 and
   2, and the tile's hold margin at FF is 6.7 ps.
@@ -136,12 +134,33 @@ The test command, which `.ci/run` calls on a clean checkout:
 make ci
 ```
 
-It runs `signoff run --only lock,design,bench,mutants,coverage` at both
-levels, the model's checks, the four-state reset run and its negative
-target, the tile's flow through detailed placement with its early sign-off
-run, the floorplan check and its negative target, the tile's scan shift
-simulation and its negative target, and the top's synthesis with its early
-sign-off run.
+It runs three lanes side by side and prints each lane's output when the
+lane ends. On a clean clone it took 931 s at 44ee9dd and 1,359 s at
+fdaa646, the second while another 12-thread detailed route shared the
+machine, against 1,594 s with the same steps in sequence. The top's
+mutants set that time (`runs/content_rebuild.rst`).
+
+| lane | steps |
+|---|---|
+| `ci-top-signoff` | the top's `signoff run --only lock,design,bench,mutants,coverage` at 12 jobs, mostly its mutants |
+| `ci-tile-flow` | the tile's flow through detailed placement at 6 threads, its early sign-off run, the floorplan check, the rerun check, the negative targets of both checks, and the scan shift run on the placed tile with its negative target |
+| `ci-checks` | the tile's `signoff run --only lock,design,bench,mutants,coverage` at 3 jobs, the model's checks, the four-state reset run and its negative target, and the top's synthesis with its early sign-off run |
+
+A stage reruns when the content of its inputs changes, not their dates.
+Each stage depends on a record under `build/<level>/records/`, which
+`flow/record.sh` rewrites only when its content changes: the values of the
+environment variables that the stage's scripts read, the recipe's own
+settings and a checksum of every input file, among them the database of
+the stage before and, at the top, the tile's views. A changed setting
+therefore reruns only the stages whose scripts read it and those after
+them. Under `make -n` the records are compared and never written, and a
+rule also depends on its inputs' dates in the build, since a record cannot
+see a database that an earlier stage would write. A build folder made
+before the records has none, so its first `make` reruns each stage once.
+The rerun check (`make LEVEL=ec_tile rebuild-check`, with
+`REBUILD_TARGET=place` by default) fails if `make -n` would run any step
+of a built level with every tracked source taken as newer (`-W`), and its
+negative target adds a placement rule that depends on its script's date.
 
 `make signoff` rebuilds both levels from the RTL to GDS, runs `signoff run`
 in full on the tile and then the top, then flat timing and the project's
