@@ -102,7 +102,7 @@ $(B)/1_synth.v: $(call inputs,$(RECORDS)/1_synth,$(RTL) flow/scripts/synth.tcl $
 # 1: stage, 2: checkpoint before, 3: script, 4: more inputs, 5: settings
 define stage
 $(B)/$(1).odb: $(call inputs,$(RECORDS)/$(1),$(2) flow/scripts/$(3).tcl flow/scripts/open.tcl $(4) $(SDC) $(LIBS_SS),$(5)) | $(B)/logs $(B)/reports
-	$(OPENROAD) flow/scripts/$(3).tcl > $(B)/logs/$(1).log 2>&1 || { tail -20 $(B)/logs/$(1).log; exit 1; }
+	$$(OPENROAD) flow/scripts/$(3).tcl > $(B)/logs/$(1).log 2>&1 || { tail -20 $(B)/logs/$(1).log; exit 1; }
 	$$(RUN_PORT_HOLD)
 endef
 
@@ -121,7 +121,12 @@ ifdef PORT_HOLD_CORNER
 $(B)/7_cts.odb: private RUN_PORT_HOLD = $(OPENROAD) flow/scripts/port_hold.tcl > $(B)/logs/7_cts_port_hold.log 2>&1 || { tail -20 $(B)/logs/7_cts_port_hold.log; exit 1; }
 endif
 $(eval $(call stage,8_grt,$(B)/7_cts.odb,global_route,$(LIBS_FF) flow/scripts/port_skew.tcl))
-$(eval $(call stage,9_route,$(B)/8_grt.odb,detail_route))
+# The detailed route runs at ROUTE_THREADS where the level sets it, since a
+# route repeats exactly only at the same count.
+$(eval $(call stage,9_route,$(B)/8_grt.odb,detail_route,,$(if $(ROUTE_THREADS),ROUTE_THREADS=$(ROUTE_THREADS))))
+ifdef ROUTE_THREADS
+$(B)/9_route.odb: private OPENROAD = THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit
+endif
 $(B)/9_route.spef: $(call inputs,$(RECORDS)/9_route_extract,$(B)/9_route.odb flow/scripts/extract.tcl $(SDC) $(LIBS_SS))
 	$(OPENROAD) flow/scripts/extract.tcl > $(B)/logs/9_extract.log 2>&1 || { tail -20 $(B)/logs/9_extract.log; exit 1; }
 # The ECO repairs and places in one session (<round>_place) and routes in

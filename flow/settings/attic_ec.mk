@@ -102,6 +102,8 @@ export REPAIR_SLEW_MARGIN = 25
 export SDC_ON_ESTIMATE = 1
 
 # routing
+# The detailed route runs at 12 threads.
+ROUTE_THREADS = 12
 # The routed-database ECO repairs slew, setup and hold (ECO_HOLD). Its
 # detailed route runs again where it stops on DRT-1231, with the stopped
 # pin's instance unrouted, and ECO_ROUTE_UNROUTE lists pins unrouted from
