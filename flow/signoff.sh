@@ -11,8 +11,8 @@
 # ends.
 set -u
 cd "$(dirname "$0")/.."
-# The layouts of record were built at 8 threads (the top's ECO routes at
-# their own pinned count), and placement and routing repeat exactly only at
+# The layouts of record were built at 8 threads (the top's detailed and
+# ECO routes at their own pinned counts), and placement and routing repeat exactly only at
 # the same count: make's exported THREADS (6, for CI) is not used here.
 threads=${SIGNOFF_THREADS:-8}
 jobs=${TOP_SIGNOFF_JOBS:-$threads}
