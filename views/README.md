@@ -50,6 +50,11 @@ tiles' own models. The tool sets the port delays, loads and derating aside,
 so the arcs are plain delays and checks: the level above adds its own
 uncertainty and derating.
 
+Each signal pin carries the level's own limit, so that the level above
+repairs and judges the nets that it connects: an input a transition limit
+(its loads' 320 ps less the slew of the level's own wire), an output a
+capacitance limit (its driver's less the level's own load).
+
 Clock-to-output arcs carry one table per edge, from the late path. The
 level above therefore reads the late clock-to-output for hold as well,
 which at the residual outputs is later than the routed level's early path
