@@ -33,3 +33,79 @@ after the port registers have moved, and once more in the routed-database
 ECO on the extracted wires. The port register moves now also take the
 registers on either side of the tile pins (``PORT_SKEW_TILE_PINS``), 1,029
 registers where they took 467.
+
+The stages ran at 8 threads, the detailed route at 12 and the ECO's
+detailed route at 14 (``ROUTE_THREADS``, ``ECO_ROUTE_THREADS``), with the
+settings and scripts of 2f5bc96 (the route's thread setting came at
+b39e7c8).
+
+Tree stage
+----------
+
+From ``7_cts.log``, on the placement estimate at SS::
+
+   tile clock: H-tree of 15 buffers and a feed of 2 to 16 tile clock pins, channel at 182.52 um
+   tile clock trunk step 0: tile pins 421.8 to 422.7 ps (mean 422.2), 2060 registers' mean 638.7 ps, -123.5 ps from the offset
+   tile clock trunk step 4: tile pins 379.3 to 380.2 ps (mean 379.7), 2060 registers' mean 724.1 ps, +4.5 ps from the offset
+   port skew round 12: mean of 2044 registers 743.9 ps; 1029 port registers -18.7 to +110.6 ps from it, their mean +2.4 ps, 83 off by more than 20 ps
+   port skew: 405 clock pins moved, 22 clock buffers inserted ahead of early ones, 28 taps with a buffer for late ones
+   tile clock skew step 1: tile pins 402.4 to 403.2 ps (mean 402.7), 2060 registers' mean 737.2 ps, -5.5 ps from the offset
+
+The first delay buffer took the heavy register tree off the port, which
+made the trunk 42.5 ps faster. The port register moves did not settle:
+after round 6 (-24.9 to +110.6 ps) later rounds moved registers back and
+forth, and the late end stayed at +110.6 ps, on registers that no clock net
+within reach brings forward. Hold repair added 1,724 buffers in the stage
+and 2,960 in the FF session of the port paths, 4,684 in all (5,522 on the
+sixth pass).
+
+Global route
+------------
+
+No overflow on any layer (7.97% of the resources used, M6 the fullest at
+12.41%). Setup +30.1 ps and hold -18.1 ps on the global-route estimate,
+with the five rounds of port register moves leaving them -31.8 to +88.6 ps
+from the top's mean. A probe of the check-clock measure on the global-route
+parasitics (``flow/checks/clock.tcl`` with the estimate of global routing,
+not committed) read::
+
+   tile_clock_insertion_spread: min 367.4 ps, mean 381.3 ps, max 387.9 ps over 16 tile clk pins
+   top_port_register_insertion: min 722.5 ps, mean 759.3 ps, max 846.5 ps over 1028 top registers at the ports and tile pins
+   port_register_skew: 108.3 ps from the mean of 738.2 ps, from 666.5 ps to 846.5 ps over 3428 registers
+
+Detailed route
+--------------
+
+The detailed route ran in 1 h 40 min at 12 threads and ended with no
+violation and no antenna violation. ``make check-clock`` on the routed
+database, extracted, before the ECO::
+
+   attic_ec register_insertion: min 647.1 ps, mean 701.1 ps, max 765.2 ps over 2044 registers on clk
+   attic_ec tile_clock_insertion_spread: min 225.0 ps, mean 226.0 ps, max 227.1 ps over 16 tile clk pins
+   attic_ec top_port_register_insertion: min 647.2 ps, mean 695.3 ps, max 765.2 ps over 1028 top registers at the ports and tile pins
+   attic_ec port_register_skew: 154.9 ps from the mean of 610.3 ps, from 524.1 ps to 765.2 ps over 3428 registers on both sides of the tile pins, limit at most 62.5 ps: FAIL
+
+The trunk holds the sixteen tile pins within 2.1 ps of each other, against
+186.1 ps on the sixth pass. Its routed wires, on M6 and M7 at 12 ohm/um,
+are much faster than the tree stage's estimate of M5 at 19 ohm/um, so the
+trunk arrives 469 ps before the top's registers where 340 were set. Setup
+was -14.6 ps and hold -56.1 ps before the ECO.
+
+ECO round
+---------
+
+From ``9_eco_place.log``, on the routed database's extraction::
+
+   eco: 101 clock buffers on long clock wires
+   eco: 41 clock pins moved for late port registers, 0 of them onto a clock gate's output net
+   tile clock eco step 0: tile pins 225.0 to 227.1 ps (mean 226.0), 2060 registers' mean 701.9 ps, +135.9 ps from the offset
+   tile clock eco step 5: tile pins 349.9 to 352.0 ps (mean 350.9), 2060 registers' mean 701.1 ps, +10.2 ps from the offset
+   [INFO RSZ-0032] Inserted 165 hold buffers.
+   worst slack max 15.1
+   worst slack min 10.2
+   eco: 2851 nets to be routed again
+
+Five delay buffers at the port now run ahead of the trunk. The round's
+detailed route stopped on DRT-1231 after 1 h 18 min, at
+``pair_tile[7].tile_adc_data[3]_reg/SI``, and runs again with that
+instance's nets unrouted as well.
