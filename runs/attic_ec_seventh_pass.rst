@@ -86,9 +86,10 @@ database, extracted, before the ECO::
    attic_ec port_register_skew: 154.9 ps from the mean of 610.3 ps, from 524.1 ps to 765.2 ps over 3428 registers on both sides of the tile pins, limit at most 62.5 ps: FAIL
 
 The trunk holds the sixteen tile pins within 2.1 ps of each other, against
-186.1 ps on the sixth pass. Its routed wires, on M6 and M7 at 12 ohm/um,
-are much faster than the tree stage's estimate of M5 at 19 ohm/um, so the
-trunk arrives 469 ps before the top's registers where 340 were set. Setup
+186.1 ps on the sixth pass. Its routed wires are much faster than the
+tree stage's estimate, which takes every clock wire as M5 at 19 ohm/um
+(the layers the trunk was routed on were not read), so the trunk arrives
+469 ps before the top's registers where 340 were set. Setup
 was -14.6 ps and hold -56.1 ps before the ECO.
 
 ECO round
