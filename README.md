@@ -31,7 +31,7 @@ named. The runs are listed below the table.
 | latency | 4 cycles, adc_ to res_ | 4 | top sign-off `bench`, 31f1f01 |
 | tile cells | about 24,000 | 23,897 logic cells (25,593 with ABC's buffers), TAPS = 16 | tile sign-off `size`, 4228c3d |
 | top's own cells | about 12,000 | 10,383 at synthesis (9,608 logic cells), 19,446 routed with hold buffers | top sign-off `size` and `placement`, e8e5872 |
-| outline | tile at most 6,050 um2, top at most 147,000 um2 | 6,046.6 um2 (tile), 146,974 um2 (top), not yet judged by a whole run | tile sign-off, 4228c3d; top sign-off, e8e5872 |
+| outline | tile at most 6,050 um2, top at most 147,000 um2 | 6,046.6 um2 (tile, sign-off `goals` passed), 146,974 um2 (top, not yet judged by a whole run) | tile sign-off, b39e7c8; top sign-off, e8e5872 |
 | tile utilization | 60% at start | 59.6% at start, 61.2% final | tile check-targets, 4228c3d |
 | channels | at most 12 um | 11.66 um and 10.8 um | top check-targets, f50390d |
 | SLVT | at most 25% of cells | 0.0% (tile), 1.0% (top, 190 of 19,446) | tile check-targets, 4228c3d; top check-targets, f50390d |
@@ -44,7 +44,7 @@ named. The runs are listed below the table.
 | partial power | at most 40% of full load | 31.7% at SS (35.37 mW), 29.8% at TT (41.00 mW) | power, 227e871 |
 | workload power at TT | reported | 8.26 mW a tile, 138.51 mW in all | tile and top sign-off `power` |
 | hand-off | tile and top GDS, LEF, Liberty at SS and FF, three-mode power | `make handoff` builds both levels' sets into `build/handoff/`, LEF and Liberty committed in `views/`; through the views setup is within 0.3 ps of the layouts, hold at the `res_` outputs up to 40.3 ps optimistic at SS on the top and 29.6 ps on the tile (miss) | `make check-views`, 4279145 |
-| sign-off | `SIGNOFF PASS` at both levels | tile 28 passed, top 29 passed (30 under `--release`) | top sign-off, e8e5872; release bars and rebuild, 1441805 |
+| sign-off | `SIGNOFF PASS` at both levels | tile 29 passed with the outline limit, top 29 passed (30 under `--release`) | tile sign-off, b39e7c8; top sign-off, e8e5872; release bars and rebuild, 1441805 |
 
 | run | command | record |
 |---|---|---|
@@ -88,7 +88,15 @@ Closed:
   sign-off runs to `SIGNOFF PASS` and every own check, and ended with exit 1
   on the two misses below.
 
-Open (the first three stand in `signoff/pending` with their figures):
+Open (the first four stand in `signoff/pending` with their figures):
+
+- The seventh pass of the top, which gives the tile clock pins an H-tree of
+  their own, holds the top's registers 340 ps behind them and brings the
+  tile pins' limits into the top's repair, is routed and in its ECO round,
+  and not yet signed off. Routed, before the ECO, its tile clock pins
+  spread 2.1 ps (186.1 ps on the sixth pass); the rest of its figures so
+  far are in `runs/attic_ec_seventh_pass.rst`. The items below are the
+  sixth pass's, the layout of record.
 
 - Port register skew measured across the tile pins (`make check-clock`,
   sixth pass) reads 133.6 ps against 62.5. It spans from tile 2's port
@@ -135,9 +143,9 @@ make ci
 ```
 
 It runs three lanes side by side and prints each lane's output when the
-lane ends. On a clean clone it took 931 s at 44ee9dd and 1,359 s at
-fdaa646, the second while another 12-thread detailed route shared the
-machine, against 1,594 s with the same steps in sequence. The top's
+lane ends. On a clean clone it took 931 s at 44ee9dd, and 1,359 s at
+fdaa646 and 1,287 s at b39e7c8 while a 12- or 14-thread detailed route
+shared the machine, against 1,594 s with the same steps in sequence. The top's
 mutants set that time (`runs/content_rebuild.rst`).
 
 | lane | steps |
