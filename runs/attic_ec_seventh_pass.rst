@@ -34,6 +34,21 @@ ECO on the extracted wires. The port register moves now also take the
 registers on either side of the tile pins (``PORT_SKEW_TILE_PINS``), 1,029
 registers where they took 467.
 
+Tile
+----
+
+The tile's layout is the signed-off one. Its views changed by the pin
+limits and their generator line. Its whole sign-off run at b39e7c8 (the
+locked limits now carry the outline)::
+
+   PASS  rebuilt      4 of 4 items passed, 1 s
+   PASS  goals        2 of 2 items passed, 0 s
+   figures: ... die_area_um2=6046.6 ... setup_slack_ns=0.15565 hold_slack_ns=0.006734 ...
+   SIGNOFF PASS ec_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+
+Top
+---
+
 The stages ran at 8 threads, the detailed route at 12 and the ECO's
 detailed route at 14 (``ROUTE_THREADS``, ``ECO_ROUTE_THREADS``), with the
 settings and scripts of 2f5bc96 (the route's thread setting came at
