@@ -39,21 +39,21 @@ set channel_y [expr {($below + $above) / 2}]
 
 # H-tree
 set root_x [expr {([lindex $columns 1] + [lindex $columns 2]) / 2 - $trunk_inset}]
-set root_net [trunk_net tile_clock_root]
-trunk_buffer tile_clock_root $trunk_master $root_x $channel_y $root_net [set root_out [trunk_net tile_clock_0]]
+set root_net [trunk_net tile_clock_net_feed_turn]
+trunk_buffer tile_clock_root $trunk_master $root_x $channel_y $root_net [set root_out [trunk_net tile_clock_net_root]]
 foreach half {0 1} {
   set left [lindex $columns [expr {2 * $half}]]
   set right [lindex $columns [expr {2 * $half + 1}]]
-  set half_out [trunk_net tile_clock_half_$half]
+  set half_out [trunk_net tile_clock_net_half_$half]
   trunk_buffer tile_clock_half_$half $trunk_master [expr {($left + $right) / 2 - $trunk_inset}] $channel_y $root_out $half_out
   foreach column [list [expr {2 * $half}] [expr {2 * $half + 1}]] {
     set x [expr {[lindex $columns $column] - $trunk_inset}]
-    set column_out [trunk_net tile_clock_column_$column]
+    set column_out [trunk_net tile_clock_net_column_$column]
     trunk_buffer tile_clock_column_$column $trunk_master $x [expr {([lindex $rows 1] + [lindex $rows 2]) / 2}] $half_out $column_out
     foreach pair {0 1} {
       set low [lindex $rows [expr {2 * $pair}]]
       set high [lindex $rows [expr {2 * $pair + 1}]]
-      set pair_out [trunk_net tile_clock_pair_${column}_$pair]
+      set pair_out [trunk_net tile_clock_net_pair_${column}_$pair]
       trunk_buffer tile_clock_pair_${column}_$pair $trunk_master $x [expr {($low + $high) / 2}] $column_out $pair_out
       foreach iterm $::tile_clock_pins {
         lassign [trunk_center $iterm] pin_x pin_y
@@ -66,7 +66,7 @@ foreach half {0 1} {
 }
 
 # feed from the clk port, with a repeater where it turns into the channel
-set feed_net [trunk_net tile_clock_feed]
+set feed_net [trunk_net tile_clock_net_feed]
 trunk_buffer tile_clock_feed $trunk_master $port_x [expr {[$port_box yMax] + $feed_gap}] $clk_net $feed_net
 trunk_buffer tile_clock_turn $trunk_master $port_x [expr {$channel_y / 2}] $feed_net $root_net
 puts "tile clock: H-tree of [expr {1 + 2 + 4 + 8}] buffers and a feed of 2 to 16 tile clock pins, channel at [format %.2f [expr {$channel_y / double($trunk_dbu)}]] um"

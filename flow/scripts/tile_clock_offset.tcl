@@ -12,6 +12,9 @@ set trunk_master [[ord::get_db] findMaster $::env(TILE_CLOCK_BUFFER)]
 set trunk_delay_master [[ord::get_db] findMaster $::env(TILE_CLOCK_DELAY_BUFFER)]
 set trunk_inset [expr {round($::env(TILE_CLOCK_INSET_UM) * $trunk_dbu)}]
 
+# Net names differ from every instance name: a SPEF node is written as
+# net:index, which a reader takes for a pin where an instance has the same
+# name (STA-1652), and loses those nodes' parasitics.
 proc trunk_net {name} {
   set net [odb::dbNet_create $::trunk_block $name]
   $net setSigType CLOCK
