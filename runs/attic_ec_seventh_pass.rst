@@ -1,5 +1,5 @@
 Seventh pass: a trunk of its own for the tile clock pins, and limits on the tile pins
-====================================================================================
+=====================================================================================
 
 The sixth pass signed the top off, but the project's own checks failed on
 two counts that came from the clock tree and from the nets into the tiles.
@@ -101,7 +101,8 @@ database, extracted, before the ECO::
    attic_ec port_register_skew: 154.9 ps from the mean of 610.3 ps, from 524.1 ps to 765.2 ps over 3428 registers on both sides of the tile pins, limit at most 62.5 ps: FAIL
 
 The trunk holds the sixteen tile pins within 2.1 ps of each other, against
-186.1 ps on the sixth pass. Its routed wires are much faster than the
+186.1 ps on the sixth pass, but this reading lost part of the trunk's
+parasitics (see below), so it is not a measure of the trunk. Its routed wires are much faster than the
 tree stage's estimate, which takes every clock wire as M5 at 19 ohm/um
 (the layers the trunk was routed on were not read), so the trunk arrives
 469 ps before the top's registers where 340 were set. Setup
@@ -125,3 +126,72 @@ Five delay buffers at the port now run ahead of the trunk. The round's
 detailed route stopped on DRT-1231 after 1 h 18 min, at
 ``pair_tile[7].tile_adc_data[3]_reg/SI``, and runs again with that
 instance's nets unrouted as well.
+
+The second attempt routed clean (no violation), and the final stage wrote
+the GDS.
+
+Trunk parasitics misread
+------------------------
+
+Every session that read the routed trunk's SPEF warned 1,001 times, for
+example::
+
+   [WARNING STA-1652] build/attic_ec7/9_route.spef line 57267, pin tile_clock_half_0:127 not found.
+
+The trunk's nets had the names of the buffers that drive them
+(``tile_clock_half_0`` for both), so the reader took each node of such a
+net, written as ``net:index``, for a pin of the instance and dropped it.
+The warnings fall on the trunk nets alone (370 on ``tile_clock_half_0``, 98
+on ``tile_clock_column_0``, 80 on ``tile_clock_pair_0_1`` and so on), and
+the sixth pass's reads have none. The routed check-clock figures above, the
+ECO's five delay buffers and every later timing of this layout read the
+trunk with part of its wires missing. The global-route probe, which reads
+no SPEF, is not affected. The trunk's nets now have names of their own
+(c1fbab7), which takes effect on the next build of the tree stage.
+
+State of the layout
+-------------------
+
+The final stage's report, with both corners in one session, reads setup
++5.6 ps and hold -102.8 ps, the latter on a scan path whose two registers
+arrive 173 ps apart there. A session of SS alone on the final extraction
+reads that path at +42.4 ps and the worst hold at -10.7 ps, on
+``pair_tile[12].tile_adc_data[9]_reg/D`` behind an input port. Neither
+session is sign-off's, and both carry the trunk's misread parasitics.
+Sign-off, the own checks and the hand-off views were not run on this
+layout. The sixth pass stays the layout of record.
+
+A make of the top's hand-off set at 4 threads, after the layout, started
+the tile's flow again from its floorplan: the top's make passes its thread
+count to the make of the tile's views, and the tile's input records name 8
+threads. It was stopped at the tile's global route, and the tile's
+databases were put back from a copy; the tile's final database, GDS and
+views were not touched. A make of either level at another count than the
+one its build holds reruns that level's stages, by design, but through the
+tile's views the top's count reaches the tile.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - sixth pass
+     - seventh pass
+   * - tile clock pins, spread at SS
+     - 485.3 to 671.4 ps, routed
+     - 367.4 to 387.9 ps at global route; 225.0 to 227.1 ps routed with the
+       trunk misread
+   * - hold buffers from the tree stage
+     - 5,522
+     - 4,684
+   * - port register skew across the tile pins (check-clock)
+     - 133.6 ps, routed
+     - 108.3 ps at global route; 154.9 ps routed, before the ECO, misread
+   * - ECO rounds
+     - 3
+     - 1, with one DRT-1231 stop
+   * - sign-off
+     - SIGNOFF PASS attic_ec: 29 passed
+     - not run

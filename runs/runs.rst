@@ -264,6 +264,28 @@ the deck. Commits name the tree that the run was made on.
      - passed in 931 s at 44ee9dd and in 1,359 s at fdaa646 under another build's load (1,594 s in sequence)
      - fdaa646
      - `Rebuilds on input content <content_rebuild.rst>`_
+   * - seventh pass, tile clock trunk
+     - attic_ec
+     - final stage after one ECO round
+     - +30.1 (global route), +5.6 (final, both corners in one session)
+     - 0.0
+     - -18.1 (global route); -10.7 (SS alone, final)
+     - 0
+     - 0 (router)
+     - 99,718 um2 at global route
+     - 2f5bc96, trunk nets renamed at c1fbab7
+     - `Seventh pass <attic_ec_seventh_pass.rst>`_
+   * - tile sign-off with the outline limit
+     - ec_tile
+     - sign-off
+     - +155.6
+     - 0
+     - +6.7 (FF)
+     - 0
+     - deck windows
+     - 6,046.6 um2 die
+     - b39e7c8
+     - `Seventh pass <attic_ec_seventh_pass.rst>`_
 
 Build times
 -----------

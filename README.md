@@ -90,13 +90,17 @@ Closed:
 
 Open (the first four stand in `signoff/pending` with their figures):
 
-- The seventh pass of the top, which gives the tile clock pins an H-tree of
-  their own, holds the top's registers 340 ps behind them and brings the
-  tile pins' limits into the top's repair, is routed and in its ECO round,
-  and not yet signed off. Routed, before the ECO, its tile clock pins
-  spread 2.1 ps (186.1 ps on the sixth pass); the rest of its figures so
-  far are in `runs/attic_ec_seventh_pass.rst`. The items below are the
-  sixth pass's, the layout of record.
+- The seventh pass of the top gives the tile clock pins an H-tree of their
+  own, holds the top's registers 340 ps behind them and brings the tile
+  pins' limits into the top's repair. It reached the final stage after one
+  ECO round, but is not signed off and no own check ran on it. At global
+  route its tile clock pins spread 20.5 ps (186.1 ps routed on the sixth
+  pass) and the skew across the tile pins read 108.3 ps. Its routed
+  parasitics lost 1,001 nodes of the trunk's nets, whose names equalled
+  their drivers' (STA-1652), so its routed figures do not measure the
+  trunk; the nets are renamed at c1fbab7 for the next build
+  (`runs/attic_ec_seventh_pass.rst`). The items below are the sixth
+  pass's, the layout of record.
 
 - Port register skew measured across the tile pins (`make check-clock`,
   sixth pass) reads 133.6 ps against 62.5. It spans from tile 2's port
@@ -128,6 +132,10 @@ Open (the first four stand in `signoff/pending` with their figures):
   obstructions, setup and input hold agree. An early view of each corner
   for the hold side is the repair in view; it is not made
   (`runs/handoff_views.rst`).
+- A make of the top at another thread count than the tile's build holds
+  reruns the tile's flow, since the top's count reaches the make of the
+  tile's views and the tile's input records name their count
+  (`runs/attic_ec_seventh_pass.rst`).
 - Weaknesses seen and not yet acted on: the top's placement crowds its
   logic at the west ring pins and along the channel between tile rows 1 and
   2, and the tile's hold margin at FF is 6.7 ps.
