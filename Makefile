@@ -240,12 +240,13 @@ signoff/attic_ec.bumps.toml: $(call inputs,build/attic_ec/records/bumps,build/at
 bump-sources:
 	BUMP_SOURCES=signoff/attic_ec.bumps.toml $(OPENROAD) flow/scripts/bump_sources.tcl > $(B)/logs/bumps.log 2>&1 || { tail -20 $(B)/logs/bumps.log; exit 1; }
 
-# the tile's views, built by its own level
+# the tile's views, built by its own level at the tile's own thread count
+# (TILE_THREADS), since its records name the count its build was made at
 ifneq ($(LEVEL),ec_tile)
 build/ec_tile/ec_tile.lef: FORCE
-	$(UNSET_LEVEL) $(MAKE) LEVEL=ec_tile $@
+	$(UNSET_LEVEL) $(MAKE) LEVEL=ec_tile THREADS=$(TILE_THREADS) $@
 build/ec_tile/ec_tile_%.lib: FORCE
-	$(UNSET_LEVEL) $(MAKE) LEVEL=ec_tile $@
+	$(UNSET_LEVEL) $(MAKE) LEVEL=ec_tile THREADS=$(TILE_THREADS) $@
 endif
 .PHONY: FORCE
 FORCE:

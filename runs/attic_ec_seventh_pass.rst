@@ -168,7 +168,10 @@ threads. It was stopped at the tile's global route, and the tile's
 databases were put back from a copy; the tile's final database, GDS and
 views were not touched. A make of either level at another count than the
 one its build holds reruns that level's stages, by design, but through the
-tile's views the top's count reaches the tile.
+tile's views the top's count reached the tile. The make of the tile's views
+now runs at the tile's own count (``TILE_THREADS``), and ``make -n
+LEVEL=attic_ec THREADS=4`` of the tile's LEF and SS view then reads both
+up to date.
 
 Before and after
 ----------------

@@ -6,6 +6,9 @@ export SYNTH_VT = LVT RVT
 export REPAIR_VT = LVT RVT SLVT
 
 # tile views
+# The tile's views are made at the tile's own thread count, as its build
+# (flow/signoff.sh) was.
+TILE_THREADS = 8
 export MACRO_LEFS = build/ec_tile/ec_tile.lef
 MACRO_LIBS_SS = build/ec_tile/ec_tile_ss.lib
 MACRO_LIBS_FF = build/ec_tile/ec_tile_ff.lib

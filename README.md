@@ -132,10 +132,6 @@ Open (the first four stand in `signoff/pending` with their figures):
   obstructions, setup and input hold agree. An early view of each corner
   for the hold side is the repair in view; it is not made
   (`runs/handoff_views.rst`).
-- A make of the top at another thread count than the tile's build holds
-  reruns the tile's flow, since the top's count reaches the make of the
-  tile's views and the tile's input records name their count
-  (`runs/attic_ec_seventh_pass.rst`).
 - Weaknesses seen and not yet acted on: the top's placement crowds its
   logic at the west ring pins and along the channel between tile rows 1 and
   2, and the tile's hold margin at FF is 6.7 ps.
