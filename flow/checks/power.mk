@@ -1,8 +1,10 @@
-# power of the workload, partial and idle runs on the netlists of both levels
+# power of the workload, partial, idle and shift runs on the netlists of both
+# levels, and static drop at the shift run's power
 POWER_STAGE ?= final
 POWER_DIR ?= build/checks/power/$(POWER_STAGE)
-POWER_RUNS ?= workload partial idle
+POWER_RUNS ?= workload partial idle shift
 POWER_CORNERS ?= SS TT
+POWER_IR_CORNER ?= TT
 POWER_IDLE_MAX ?= 0.15
 POWER_PARTIAL_MAX ?= 0.40
 POWER_UNANNOTATED_MAX ?= 0
@@ -34,17 +36,24 @@ POWER_MODELS := $(addprefix $(PLATFORM_DIR)/verilog/stdcell/,asap7sc7p5t_AO_RVT_
 POWER_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SPECIFYIGN -j $(POWER_JOBS)
 
-.PHONY: power power-views power-reports power-negative
+.PHONY: power power-views power-reports power-ir power-negative
+
+power_check = POWER_RUNS="$(POWER_RUNS)" POWER_IDLE_MAX=$(POWER_IDLE_MAX) POWER_PARTIAL_MAX=$(POWER_PARTIAL_MAX) \
+  POWER_UNANNOTATED_MAX=$(POWER_UNANNOTATED_MAX) POWER_IR_CORNER=$(POWER_IR_CORNER)
 
 # The figures are made afresh, so that a failed step never leaves the last
-# run's figures to be checked.
+# run's figures to be checked. The check lists the levels where shift draws
+# more than the workload, and the static drop is then judged there.
 power:
-	rm -f $(POWER_DIR)/figures_*.txt $(POWER_DIR)/power.rpt
+	rm -f $(POWER_DIR)/figures_*.txt $(POWER_DIR)/power.rpt $(POWER_DIR)/ir_levels.txt $(POWER_DIR)/ir_*.rpt
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) power-views
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k power-reports || true
-	POWER_FIGURES="$(foreach corner,$(POWER_CORNERS),$(POWER_DIR)/figures_$(corner).txt)" POWER_REPORT=$(POWER_DIR)/power.rpt \
-	  POWER_RUNS="$(POWER_RUNS)" POWER_IDLE_MAX=$(POWER_IDLE_MAX) POWER_PARTIAL_MAX=$(POWER_PARTIAL_MAX) \
-	  POWER_UNANNOTATED_MAX=$(POWER_UNANNOTATED_MAX) tclsh flow/scripts/power_check.tcl
+	status=0; \
+	$(power_check) POWER_FIGURES="$(foreach corner,$(POWER_CORNERS),$(POWER_DIR)/figures_$(corner).txt)" \
+	  POWER_REPORT=$(POWER_DIR)/power.rpt POWER_IR_LEVELS=$(POWER_DIR)/ir_levels.txt tclsh flow/scripts/power_check.tcl || status=1; \
+	levels=$$(cat $(POWER_DIR)/ir_levels.txt 2>/dev/null) || status=1; \
+	if [ -n "$$levels" ]; then $(MAKE) -f $(firstword $(MAKEFILE_LIST)) power-ir POWER_IR_LEVELS="$$levels" || status=1; fi; \
+	exit $$status
 
 # views
 # Each level's netlists, and its estimated parasitics, replace the ones kept
@@ -92,31 +101,60 @@ $(POWER_ACTIVITY)/%.window: $(POWER_DIR)/rtl/bench
 	[ -n "$$from" ] && [ -n "$$to" ] || { echo "ERROR: run $* prints no steady window"; exit 1; }; \
 	echo "$$from $$to" > $@
 
+# scan shift
+# Both clocks run at 5 ns. The window opens once POWER_SHIFT_FILL edges have
+# filled the longest chain, and closes POWER_SHIFT_EDGES edges later.
+POWER_SHIFT_FILL ?= 4000
+POWER_SHIFT_EDGES ?= 2000
+$(POWER_ACTIVITY)/shift.window: $(call inputs,$(POWER_DIR)/records/shift_window,tb/power/shift_bench.sv,POWER_SHIFT_FILL=$(POWER_SHIFT_FILL) POWER_SHIFT_EDGES=$(POWER_SHIFT_EDGES))
+	mkdir -p $(POWER_ACTIVITY)
+	echo "$$(( $(POWER_SHIFT_FILL) * 5 )) $$(( ($(POWER_SHIFT_FILL) + $(POWER_SHIFT_EDGES)) * 5 ))" > $@
+
+# flops of both netlists, every tile instance counted
+power_flops = count() { grep -cE '^ *(SDF|DFF)[A-Za-z0-9]*_ASAP7_75t_' $$1 || true; }; \
+  tiles=$$(grep -cE '^ *ec_tile ' $(POWER_VIEWS)/attic_ec.sim.v || true); \
+  flops=$$(( $$(count $(POWER_VIEWS)/attic_ec.sim.v) + tiles * $$(count $(POWER_VIEWS)/ec_tile.sim.v) ))
+
 # gate-level simulation of both levels together
-# The model's run-once code, most of about 600 MB of C++, is compiled
-# without optimization.
-$(POWER_DIR)/gate/power_sim: $(call inputs,$(POWER_DIR)/records/gate,$(POWER_VIEWS)/ec_tile.sim.v $(POWER_VIEWS)/attic_ec.sim.v \
-    $(POWER_MODELS) $(POWER_BENCH) tb/power/power_tb.sv tb/power/power.vlt,$(filter-out -j $(POWER_JOBS),$(POWER_VERILATOR)))
-	rm -rf $(POWER_DIR)/gate
-	$(POWER_VERILATOR) --trace-vcd --trace-underscore -MAKEFLAGS OPT_SLOW=-O0 --Mdir $(POWER_DIR)/gate --top-module power_tb -o power_sim \
-	  tb/power/power.vlt $(POWER_MODELS) $(POWER_VIEWS)/ec_tile.sim.v $(POWER_VIEWS)/attic_ec.sim.v $(POWER_BENCH) tb/power/power_tb.sv \
-	  > $(POWER_DIR)/gate.log 2>&1 || { tail -20 $(POWER_DIR)/gate.log; exit 1; }
+# The functional runs come from the top bench and the shift run from its own,
+# each in a model of its own. The model's run-once code, most of about 600 MB
+# of C++, is compiled without optimization.
+# 1: model, 2: bench files, 3: defines
+define power_model
+$(POWER_DIR)/$(1)/power_sim: $(call inputs,$(POWER_DIR)/records/$(1),$(POWER_VIEWS)/ec_tile.sim.v $(POWER_VIEWS)/attic_ec.sim.v \
+    $(POWER_MODELS) $(2) tb/power/power_tb.sv tb/power/power.vlt,$(filter-out -j $(POWER_JOBS),$(POWER_VERILATOR)) $(3))
+	rm -rf $(POWER_DIR)/$(1)
+	$(POWER_VERILATOR) $(3) --trace-vcd --trace-underscore -MAKEFLAGS OPT_SLOW=-O0 --Mdir $(POWER_DIR)/$(1) --top-module power_tb -o power_sim \
+	  tb/power/power.vlt $(POWER_MODELS) $(POWER_VIEWS)/ec_tile.sim.v $(POWER_VIEWS)/attic_ec.sim.v $(2) tb/power/power_tb.sv \
+	  > $(POWER_DIR)/$(1).log 2>&1 || { tail -20 $(POWER_DIR)/$(1).log; exit 1; }
+endef
+$(eval $(call power_model,gate,$(POWER_BENCH)))
+$(eval $(call power_model,gate_shift,tb/power/shift_bench.sv,-DSHIFT))
+
+# 1: run, 2: model, 3: plusargs, 4: more checks of the log
+define power_activity
+read from to < $(POWER_ACTIVITY)/$(1).window; \
+$(POWER_DIR)/$(2)/power_sim $(3) +power_from_ns=$$from +power_to_ns=$$to +power_vcd=$@.tmp \
+  > $(POWER_ACTIVITY)/$(1).gate.log 2>&1 || true
+! grep -q 'BENCH FAIL\|POWER FAIL' $(POWER_ACTIVITY)/$(1).gate.log || { echo "ERROR: run $(1) fails on the netlists"; grep -m5 FAIL $(POWER_ACTIVITY)/$(1).gate.log; exit 1; }
+grep -q '^POWER WINDOW TO' $(POWER_ACTIVITY)/$(1).gate.log || { echo "ERROR: run $(1) ended before its window closed"; tail -5 $(POWER_ACTIVITY)/$(1).gate.log; exit 1; }
+$(4)
+mv $@.tmp $@
+endef
 
 $(POWER_ACTIVITY)/%.vcd: $(POWER_DIR)/gate/power_sim $(POWER_ACTIVITY)/%.window
-	read from to < $(POWER_ACTIVITY)/$*.window; \
-	$(POWER_DIR)/gate/power_sim +test=$* +power_from_ns=$$from +power_to_ns=$$to +power_vcd=$@.tmp \
-	  > $(POWER_ACTIVITY)/$*.gate.log 2>&1 || true
-	! grep -q 'BENCH FAIL\|POWER FAIL' $(POWER_ACTIVITY)/$*.gate.log || { echo "ERROR: run $* fails on the netlists"; grep -m5 FAIL $(POWER_ACTIVITY)/$*.gate.log; exit 1; }
-	grep -q '^POWER WINDOW TO' $(POWER_ACTIVITY)/$*.gate.log || { echo "ERROR: run $* ended before its window closed"; tail -5 $(POWER_ACTIVITY)/$*.gate.log; exit 1; }
-	mv $@.tmp $@
+	$(call power_activity,$*,gate,+test=$*)
+
+$(POWER_ACTIVITY)/shift.vcd: $(POWER_DIR)/gate_shift/power_sim $(POWER_ACTIVITY)/shift.window
+	$(power_flops); $(call power_activity,shift,gate_shift,+flops=$$flops,grep -q '^POWER SHIFT PASS' $(POWER_ACTIVITY)/shift.gate.log || { echo "ERROR: run shift shows no passing chain check"; exit 1; })
 
 # power at each corner
 # The tile's Liberty view would stand in for its netlist, so only the kit's
 # libraries are read.
+power_spef = $(if $(filter estimate,$(2)),$(POWER_VIEWS)/$(1).spef,$(2))
 power_report = POWER_CORNER=$(1) POWER_LIBS="$(call power_libs,$(1))" POWER_FIGURES=$(2) POWER_ACTIVITY=$(3) \
   POWER_RUNS="$(POWER_RUNS)" POWER_VIEWS=$(POWER_VIEWS) POWER_SDC=flow/constraints/attic_ec.sdc \
-  POWER_TILE_SPEF=$(if $(filter estimate,$(POWER_TILE_SPEF)),$(POWER_VIEWS)/ec_tile.spef,$(POWER_TILE_SPEF)) \
-  POWER_TOP_SPEF=$(if $(filter estimate,$(POWER_TOP_SPEF)),$(POWER_VIEWS)/attic_ec.spef,$(POWER_TOP_SPEF)) \
+  POWER_TILE_SPEF=$(call power_spef,ec_tile,$(POWER_TILE_SPEF)) POWER_TOP_SPEF=$(call power_spef,attic_ec,$(POWER_TOP_SPEF)) \
   POWER_ROUTED=$(if $(filter final,$(POWER_STAGE)),1,0) POWER_TILE_ODB=$(POWER_TILE_ODB) POWER_TOP_ODB=$(POWER_TOP_ODB) \
   sta -no_init -no_splash -threads $(POWER_JOBS) -exit flow/scripts/power_report.tcl
 
@@ -130,23 +168,51 @@ $(POWER_DIR)/figures_%.txt: $(call inputs,$(POWER_DIR)/records/report,$(foreach 
 	$(call power_sources_unchanged,$(POWER_VIEWS)/sources.md5)
 	mv $@.tmp $@
 
-# Each bad input must fail the check: limits tightened below the measured
-# ratios, the workload's activity given to the idle run, and a figures file
-# with a line that the check cannot read.
+# static drop at the shift run's power
+# The top is fed at sign-off's bump points and the tile at its block pins,
+# as sign-off feeds them, and each is held to its level's limit.
+POWER_IR_LEVELS ?= ec_tile attic_ec
+# 1: level, 2: report, 3: more settings
+power_ir = env POWER_IR_LEVEL=$(1) POWER_IR_CORNER=$(POWER_IR_CORNER) POWER_IR_LIBS="$(call power_libs,$(POWER_IR_CORNER))" \
+  POWER_IR_ODB=$(if $(filter ec_tile,$(1)),$(POWER_TILE_ODB),$(POWER_TOP_ODB)) \
+  POWER_IR_SPEF=$(call power_spef,$(1),$(if $(filter ec_tile,$(1)),$(POWER_TILE_SPEF),$(POWER_TOP_SPEF))) \
+  POWER_IR_SDC=flow/constraints/$(1).sdc POWER_IR_LIMITS=signoff/$(1).limits.toml \
+  POWER_IR_SOURCES=$(if $(filter attic_ec,$(1)),signoff/attic_ec.bumps.toml) POWER_IR_ACTIVITY=$(POWER_ACTIVITY)/shift.vcd \
+  POWER_IR_FIGURES=$(POWER_DIR)/figures_$(POWER_IR_CORNER).txt POWER_IR_WORK=$(POWER_DIR)/ir_$(1) POWER_IR_REPORT=$(2) $(3) \
+  openroad -no_init -no_splash -threads $(POWER_JOBS) -exit flow/scripts/power_ir.tcl
+
+power-ir: $(POWER_DIR)/figures_$(POWER_IR_CORNER).txt $(POWER_ACTIVITY)/shift.vcd $(call power_libs,$(POWER_IR_CORNER))
+	rm -f $(POWER_DIR)/ir_*.rpt
+	$(call power_sources_unchanged,$(POWER_VIEWS)/sources.md5)
+	status=0; \
+	$(foreach level,$(POWER_IR_LEVELS),$(call power_ir,$(level),$(POWER_DIR)/ir_$(level).rpt) > $(POWER_DIR)/ir_$(level).log 2>&1 || status=1; \
+	  cat $(POWER_DIR)/ir_$(level).rpt 2>/dev/null || { tail -20 $(POWER_DIR)/ir_$(level).log; status=1; };) \
+	$(call power_sources_unchanged,$(POWER_VIEWS)/sources.md5); \
+	exit $$status
+
+# Each bad input must fail its check: limits tightened below the measured
+# ratios, the workload's activity given to the idle run, figures files with a
+# line that the check cannot read or without the shift run, a shift window
+# that opens before the chains are full, a wrong flop count, and for the
+# static drop a tightened limit, a missing activity file and feed points off
+# the top layer.
 POWER_NEGATIVE := $(POWER_DIR)/negative
-power-negative: $(POWER_DIR)/figures_SS.txt $(call power_libs,SS)
+POWER_FIGURES_ALL := $(foreach corner,$(POWER_CORNERS),$(POWER_DIR)/figures_$(corner).txt)
+power-negative: $(POWER_FIGURES_ALL) $(POWER_ACTIVITY)/shift.vcd $(call power_libs,SS) $(call power_libs,$(POWER_IR_CORNER))
 	rm -rf $(POWER_NEGATIVE)
 	mkdir -p $(POWER_NEGATIVE)/activity
 	for run in $(POWER_RUNS); do ln -s $(abspath $(POWER_ACTIVITY))/$$run.vcd $(POWER_NEGATIVE)/activity/$$run.vcd; done
 	ln -sf $(abspath $(POWER_ACTIVITY))/workload.vcd $(POWER_NEGATIVE)/activity/idle.vcd
 	$(call power_report,SS,$(POWER_NEGATIVE)/swapped.txt,$(POWER_NEGATIVE)/activity) > $(POWER_NEGATIVE)/swapped.log 2>&1
 	sed '0,/^run /s/^run /rnu /' $(POWER_DIR)/figures_SS.txt > $(POWER_NEGATIVE)/garbled.txt
+	sed 's/^run shift total /run shift totl /' $(POWER_DIR)/figures_SS.txt > $(POWER_NEGATIVE)/garbled_shift.txt
+	grep -v '^\(run\|tile\) shift ' $(POWER_DIR)/figures_SS.txt > $(POWER_NEGATIVE)/no_shift.txt
+	echo "ir_drop_pct = 0.001" > $(POWER_NEGATIVE)/tight_limits.toml
+	sed 's/\["M9",/["M8",/' signoff/attic_ec.bumps.toml > $(POWER_NEGATIVE)/bumps_m8.toml
 	failed=0; \
 	expect() { \
 	  name=$$1 message=$$2; shift 2; \
-	  if env POWER_RUNS="$(POWER_RUNS)" POWER_IDLE_MAX=$(POWER_IDLE_MAX) POWER_PARTIAL_MAX=$(POWER_PARTIAL_MAX) \
-	      POWER_UNANNOTATED_MAX=$(POWER_UNANNOTATED_MAX) \
-	      POWER_REPORT=$(POWER_NEGATIVE)/$$name.rpt "$$@" tclsh flow/scripts/power_check.tcl > $(POWER_NEGATIVE)/$$name.log 2>&1; then \
+	  if "$$@" > $(POWER_NEGATIVE)/$$name.log 2>&1; then \
 	    echo "FAIL: $$name: the check passed"; failed=1; \
 	  elif ! grep -qF -- "$$message" $(POWER_NEGATIVE)/$$name.log; then \
 	    echo "FAIL: $$name: the check failed without '$$message'"; failed=1; \
@@ -154,9 +220,31 @@ power-negative: $(POWER_DIR)/figures_SS.txt $(call power_libs,SS)
 	    echo "pass: $$name: $$(grep -m1 -F -- "$$message" $(POWER_NEGATIVE)/$$name.log)"; \
 	  fi; \
 	}; \
-	expect idle_limit "FAIL: idle" POWER_FIGURES=$(POWER_DIR)/figures_SS.txt POWER_IDLE_MAX=0.001; \
-	expect partial_limit "FAIL: partial" POWER_FIGURES=$(POWER_DIR)/figures_SS.txt POWER_PARTIAL_MAX=0.001; \
-	expect swapped_activity "FAIL: idle" POWER_FIGURES=$(POWER_NEGATIVE)/swapped.txt; \
-	expect garbled_figures "unread line" POWER_FIGURES=$(POWER_NEGATIVE)/garbled.txt; \
-	expect missing_figures "is missing" POWER_FIGURES=$(POWER_NEGATIVE)/none.txt; \
+	check() { \
+	  env $(power_check) POWER_FIGURES="$(POWER_FIGURES_ALL)" POWER_IR_LEVELS=$(POWER_NEGATIVE)/$$name.levels \
+	    POWER_REPORT=$(POWER_NEGATIVE)/$$name.rpt "$$@" tclsh flow/scripts/power_check.tcl; \
+	}; \
+	shift_run() { \
+	  $(power_flops); flops=$$(( flops + $$1 )); shift; \
+	  output=$$($(POWER_DIR)/gate_shift/power_sim +flops=$$flops "$$@" +power_to_ns=$$(( ($(POWER_SHIFT_FILL) + 300) * 5 )) \
+	    +power_vcd=/dev/null 2>&1); \
+	  echo "$$output"; \
+	  ! echo "$$output" | grep -q 'POWER FAIL' && echo "$$output" | grep -q '^POWER SHIFT PASS'; \
+	}; \
+	expect idle_limit "FAIL: idle" check POWER_IDLE_MAX=0.001; \
+	expect partial_limit "FAIL: partial" check POWER_PARTIAL_MAX=0.001; \
+	expect swapped_activity "FAIL: idle" check POWER_FIGURES=$(POWER_NEGATIVE)/swapped.txt; \
+	expect garbled_figures "unread line" check POWER_FIGURES=$(POWER_NEGATIVE)/garbled.txt; \
+	expect missing_figures "is missing" check POWER_FIGURES=$(POWER_NEGATIVE)/none.txt; \
+	expect garbled_shift "unread line 'run shift totl" check POWER_FIGURES=$(POWER_NEGATIVE)/garbled_shift.txt; \
+	expect missing_shift "FAIL: SS: no shift run" check POWER_FIGURES=$(POWER_NEGATIVE)/no_shift.txt; \
+	expect runs_without_shift "leave out shift" check POWER_RUNS="workload partial idle"; \
+	expect shift_early_window "is not full when the window opens" shift_run 0 +power_from_ns=1000; \
+	expect shift_flop_count "FAIL shift: the chains hold" shift_run 1 +power_from_ns=$$(( $(POWER_SHIFT_FILL) * 5 )); \
+	expect ir_tight_limit "FAIL: VDD drop at shift" \
+	  $(call power_ir,ec_tile,$(POWER_NEGATIVE)/ir_tight_limit.rpt,POWER_IR_WORK=$(POWER_NEGATIVE)/ir_tight_limit POWER_IR_LIMITS=$(POWER_NEGATIVE)/tight_limits.toml); \
+	expect ir_missing_activity "none.vcd is missing" \
+	  $(call power_ir,attic_ec,$(POWER_NEGATIVE)/ir_missing_activity.rpt,POWER_IR_WORK=$(POWER_NEGATIVE)/ir_missing_activity POWER_IR_ACTIVITY=$(POWER_NEGATIVE)/none.vcd); \
+	expect ir_sources_layer "feeds VDD on M8" \
+	  $(call power_ir,attic_ec,$(POWER_NEGATIVE)/ir_sources_layer.rpt,POWER_IR_WORK=$(POWER_NEGATIVE)/ir_sources_layer POWER_IR_SOURCES=$(POWER_NEGATIVE)/bumps_m8.toml); \
 	exit $$failed

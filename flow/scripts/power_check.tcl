@@ -1,7 +1,10 @@
 set runs $::env(POWER_RUNS)
 set limits [dict create partial $::env(POWER_PARTIAL_MAX) idle $::env(POWER_IDLE_MAX)]
+set ir_corner $::env(POWER_IR_CORNER)
 set lines {}
 set failed 0
+set ir_levels {}
+set ir_weighed 0
 
 proc fail {what} {
   lappend ::lines "FAIL: $what"
@@ -10,6 +13,12 @@ proc fail {what} {
 
 proc milliwatts {watts} {
   return [format %.3f [expr {$watts * 1000.0}]]
+}
+
+foreach run {workload partial idle shift} {
+  if {$run ni $runs} {
+    fail "the runs ($runs) leave out $run"
+  }
 }
 
 foreach file $::env(POWER_FIGURES) {
@@ -21,6 +30,7 @@ foreach file $::env(POWER_FIGURES) {
   # figures of one corner
   set corner ""
   set totals {}
+  set highest_tile {}
   set sources {}
   set counts {}
   set handle [open $file]
@@ -42,7 +52,10 @@ foreach file $::env(POWER_FIGURES) {
       if {$annotated < 0.99 * $drivers} {
         fail "$file: run $run annotates $annotated of $drivers output pins"
       }
-    } elseif {[regexp {^tile \w+ \S+ \S+$} $line]} {
+    } elseif {[regexp {^tile (\w+) \S+ (\S+)$} $line -> run power] && [string is double -strict $power]} {
+      if {![dict exists $highest_tile $run] || $power > [dict get $highest_tile $run]} {
+        dict set highest_tile $run $power
+      }
     } else {
       fail "$file: unread line '$line'"
     }
@@ -86,7 +99,37 @@ foreach file $::env(POWER_FIGURES) {
     }
   }
   lappend lines {*}$verdicts
+
+  # Shift is judged for static drop at a level where it draws more than the
+  # workload, whose drop sign-off judges: the whole design at the top, and
+  # the tile with the highest power in each run at the tile.
+  if {$corner eq $ir_corner && [dict exists $totals shift] && [dict exists $highest_tile shift]
+      && [dict exists $highest_tile workload]} {
+    set ir_weighed 1
+    set top_ratio [expr {[lindex [dict get $totals shift] 0] / $full}]
+    set tile_ratio [expr {[dict get $highest_tile shift] / [dict get $highest_tile workload]}]
+    lappend lines "shift at $corner: [format %.1f [expr {100.0 * $top_ratio}]]% of the workload in all,\
+      highest tile [format %.1f [expr {100.0 * $tile_ratio}]]% of the workload's highest"
+    if {$tile_ratio > 1.0} {
+      lappend ir_levels ec_tile
+    }
+    if {$top_ratio > 1.0} {
+      lappend ir_levels attic_ec
+    }
+    if {[llength $ir_levels] > 0} {
+      lappend lines "static drop at shift: judged at [join $ir_levels { and }] (make power-ir)"
+    } else {
+      lappend lines "static drop at shift: not judged, since shift draws less than the workload at both levels"
+    }
+  }
 }
+
+if {!$ir_weighed} {
+  fail "no $ir_corner figures of the shift and workload runs to weigh for static drop"
+}
+set handle [open $::env(POWER_IR_LEVELS) w]
+puts $handle $ir_levels
+close $handle
 
 if {$failed == 0 && [llength $lines] == 0} {
   fail "no figures were read"

@@ -1,7 +1,11 @@
 `timescale 1ns / 1ps
 
 module power_tb;
+`ifdef SHIFT
+  shift_bench bench ();
+`else
   attic_ec_tb bench ();
+`endif
 
   real from_ns;
   real to_ns;
