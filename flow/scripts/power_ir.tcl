@@ -130,6 +130,12 @@ set status [catch {
   read_sdc $::env(POWER_IR_SDC)
   read_spef $::env(POWER_IR_SPEF)
 
+  # grid resistance
+  # The kit gives none for M8 and M9, and sign-off takes 0.01 there.
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_layer_rc -layer M8 -resistance 0.01
+  set_layer_rc -layer M9 -resistance 0.01
+
   # activity
   # The tile takes the activity of its instance with the highest power in
   # the run. At the top each tile instance draws its own power from the
@@ -148,13 +154,20 @@ set status [catch {
   }
   lappend lines "$level at $corner, activity of run $run from $scope ($annotated pins)"
 
+  # The database escapes the brackets of the tiles' names, and the figures
+  # name them as the netlist reads.
   if {$level eq "attic_ec"} {
-    set tiles [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq "ec_tile" ? [$inst getName] : [continue]}}]
-    if {[lsort $tiles] ne [lsort [dict keys $tile_powers]]} {
-      error "the figures name the tiles [lsort [dict keys $tile_powers]], the database [lsort $tiles]"
+    set tiles {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] eq "ec_tile"} {
+        dict set tiles [string map {\\ ""} [$inst getName]] [$inst getName]
+      }
+    }
+    if {[lsort [dict keys $tiles]] ne [lsort [dict keys $tile_powers]]} {
+      error "the figures name the tiles [lsort [dict keys $tile_powers]], the database [lsort [dict keys $tiles]]"
     }
     dict for {name power} $tile_powers {
-      set_pdnsim_inst_power -inst $name -power $power
+      set_pdnsim_inst_power -inst [dict get $tiles $name] -power $power
     }
   }
 
