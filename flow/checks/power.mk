@@ -112,8 +112,8 @@ $(POWER_ACTIVITY)/shift.window: $(call inputs,$(POWER_DIR)/records/shift_window,
 
 # flops of both netlists, every tile instance counted
 power_flops = count() { grep -cE '^ *(SDF|DFF)[A-Za-z0-9]*_ASAP7_75t_' $$1 || true; }; \
-  tiles=$$(grep -cE '^ *ec_tile ' $(POWER_VIEWS)/attic_ec.sim.v || true); \
-  flops=$$(( $$(count $(POWER_VIEWS)/attic_ec.sim.v) + tiles * $$(count $(POWER_VIEWS)/ec_tile.sim.v) ))
+  tiles=$$(grep -cE '^ *ec_tile ' $(POWER_VIEWS)/attic_ec.v || true); \
+  flops=$$(( $$(count $(POWER_VIEWS)/attic_ec.v) + tiles * $$(count $(POWER_VIEWS)/ec_tile.v) ))
 
 # gate-level simulation of both levels together
 # The functional runs come from the top bench and the shift run from its own,
@@ -122,10 +122,10 @@ power_flops = count() { grep -cE '^ *(SDF|DFF)[A-Za-z0-9]*_ASAP7_75t_' $$1 || tr
 # 1: model, 2: bench files, 3: defines
 define power_model
 $(POWER_DIR)/$(1)/power_sim: $(call inputs,$(POWER_DIR)/records/$(1),$(POWER_VIEWS)/ec_tile.sim.v $(POWER_VIEWS)/attic_ec.sim.v \
-    $(POWER_MODELS) $(2) tb/power/power_tb.sv tb/power/power.vlt,$(filter-out -j $(POWER_JOBS),$(POWER_VERILATOR)) $(3))
+    $(POWER_MODELS) tb/power/power_scan_flop.v $(2) tb/power/power_tb.sv tb/power/power.vlt,$(filter-out -j $(POWER_JOBS),$(POWER_VERILATOR)) $(3))
 	rm -rf $(POWER_DIR)/$(1)
 	$(POWER_VERILATOR) $(3) --trace-vcd --trace-underscore -MAKEFLAGS OPT_SLOW=-O0 --Mdir $(POWER_DIR)/$(1) --top-module power_tb -o power_sim \
-	  tb/power/power.vlt $(POWER_MODELS) $(POWER_VIEWS)/ec_tile.sim.v $(POWER_VIEWS)/attic_ec.sim.v $(2) tb/power/power_tb.sv \
+	  tb/power/power.vlt $(POWER_MODELS) tb/power/power_scan_flop.v $(POWER_VIEWS)/ec_tile.sim.v $(POWER_VIEWS)/attic_ec.sim.v $(2) tb/power/power_tb.sv \
 	  > $(POWER_DIR)/$(1).log 2>&1 || { tail -20 $(POWER_DIR)/$(1).log; exit 1; }
 endef
 $(eval $(call power_model,gate,$(POWER_BENCH)))

@@ -50,11 +50,13 @@ set sim_file $::env(POWER_SIM_NETLIST)
 write_verilog -remove_cells $physical $sim_file.tmp
 
 # The kit's behavioral models exist for RVT alone, and the three flavors of a
-# cell share one function.
+# cell share one function. Scan flops take the harness's own model
+# (tb/power/power_scan_flop.v).
 set handle [open $sim_file.tmp]
 set text [read $handle]
 close $handle
 regsub -all {(_ASAP7_75t)_(L|SL)\M} $text {\1_R} text
+regsub -all -line {^(\s*)SDFHx\d+_ASAP7_75t_R } $text {\1power_scan_flop } text
 set handle [open $sim_file w]
 puts -nonewline $handle $text
 close $handle
