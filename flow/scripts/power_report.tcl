@@ -120,6 +120,14 @@ set status [catch {
   puts $figures "level attic_ec database $::env(POWER_TOP_ODB) parasitics $::env(POWER_TOP_SPEF)"
   puts $figures "parasitics unannotated $unannotated"
   foreach run $::env(POWER_RUNS) {
+    # Each run is analysed under its mode's constraints, since the case
+    # analysis on scan_en and the clock periods change the power read from
+    # the same activity (a tile's shift power read 7% higher under func's).
+    set mode [expr {$run eq "shift" ? "shift" : "func"}]
+    if {$mode ne $::env(SDC_MODE)} {
+      set ::env(SDC_MODE) $mode
+      read_sdc $::env(POWER_SDC)
+    }
     set vcd_messages [capture { read_vcd -scope $scope $::env(POWER_ACTIVITY)/$run.vcd }]
     puts -nonewline $vcd_messages
     if {![regexp {Annotated (\d+) pin activities} $vcd_messages -> annotated]} {
