@@ -179,7 +179,7 @@ set status [catch {
       error "analyze_power_grid on $net gave no figures"
     }
     set drop_pct [expr {100.0 * $drop / $supply}]
-    set text "$net drop at $run is [format %.2f [expr {1000.0 * $drop}]] mV, [format %.2f $drop_pct]% of $supply V, limit [format %.2f $limit_pct]%"
+    set text "$net drop at $run is [format %.2f [expr {1000.0 * $drop}]] mV, [format %.2f $drop_pct]% of $supply V, limit [format %g $limit_pct]%"
     verdict [expr {$drop_pct <= $limit_pct}] $text
     verdict [expr {abs($total - $expected) <= 0.02 * $expected}] \
       "$net carries [format %.3f [expr {1000.0 * $total}]] mW, the run's figure is [format %.3f [expr {1000.0 * $expected}]] mW (within 2%)"
