@@ -1,5 +1,5 @@
 # power of the workload, partial, idle and shift runs on the netlists of both
-# levels, and static drop at the shift run's power
+# levels
 POWER_STAGE ?= final
 POWER_DIR ?= build/checks/power/$(POWER_STAGE)
 POWER_RUNS ?= workload partial idle shift
@@ -36,24 +36,20 @@ POWER_MODELS := $(addprefix $(PLATFORM_DIR)/verilog/stdcell/,asap7sc7p5t_AO_RVT_
 POWER_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SPECIFYIGN -j $(POWER_JOBS)
 
-.PHONY: power power-views power-reports power-ir power-negative
+.PHONY: power power-views power-reports power-negative
 
 power_check = POWER_RUNS="$(POWER_RUNS)" POWER_IDLE_MAX=$(POWER_IDLE_MAX) POWER_PARTIAL_MAX=$(POWER_PARTIAL_MAX) \
   POWER_UNANNOTATED_MAX=$(POWER_UNANNOTATED_MAX) POWER_IR_CORNER=$(POWER_IR_CORNER)
 
 # The figures are made afresh, so that a failed step never leaves the last
-# run's figures to be checked. The check lists the levels where shift draws
-# more than the workload, and the static drop is then judged there.
+# run's figures to be checked. The check fails where shift draws more than
+# the workload, since sign-off judges static drop at the workload's power.
 power:
-	rm -f $(POWER_DIR)/figures_*.txt $(POWER_DIR)/power.rpt $(POWER_DIR)/ir_levels.txt $(POWER_DIR)/ir_*.rpt
+	rm -f $(POWER_DIR)/figures_*.txt $(POWER_DIR)/power.rpt
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) power-views
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k power-reports || true
-	status=0; \
 	$(power_check) POWER_FIGURES="$(foreach corner,$(POWER_CORNERS),$(POWER_DIR)/figures_$(corner).txt)" \
-	  POWER_REPORT=$(POWER_DIR)/power.rpt POWER_IR_LEVELS=$(POWER_DIR)/ir_levels.txt tclsh flow/scripts/power_check.tcl || status=1; \
-	levels=$$(cat $(POWER_DIR)/ir_levels.txt 2>/dev/null) || status=1; \
-	if [ -n "$$levels" ]; then $(MAKE) -f $(firstword $(MAKEFILE_LIST)) power-ir POWER_IR_LEVELS="$$levels" || status=1; fi; \
-	exit $$status
+	  POWER_REPORT=$(POWER_DIR)/power.rpt tclsh flow/scripts/power_check.tcl
 
 # views
 # Each level's netlists, and its estimated parasitics, replace the ones kept
@@ -168,37 +164,14 @@ $(POWER_DIR)/figures_%.txt: $(call inputs,$(POWER_DIR)/records/report,$(foreach 
 	$(call power_sources_unchanged,$(POWER_VIEWS)/sources.md5)
 	mv $@.tmp $@
 
-# static drop at the shift run's power
-# The top is fed at sign-off's bump points and the tile at its block pins,
-# as sign-off feeds them, and each is held to its level's limit.
-POWER_IR_LEVELS ?= ec_tile attic_ec
-# 1: level, 2: report, 3: more settings
-power_ir = env POWER_IR_LEVEL=$(1) POWER_IR_CORNER=$(POWER_IR_CORNER) POWER_IR_LIBS="$(call power_libs,$(POWER_IR_CORNER))" \
-  POWER_IR_ODB=$(if $(filter ec_tile,$(1)),$(POWER_TILE_ODB),$(POWER_TOP_ODB)) \
-  POWER_IR_SPEF=$(call power_spef,$(1),$(if $(filter ec_tile,$(1)),$(POWER_TILE_SPEF),$(POWER_TOP_SPEF))) \
-  POWER_IR_SDC=flow/constraints/$(1).sdc POWER_IR_LIMITS=signoff/$(1).limits.toml \
-  POWER_IR_SOURCES=$(if $(filter attic_ec,$(1)),signoff/attic_ec.bumps.toml) POWER_IR_ACTIVITY=$(POWER_ACTIVITY)/shift.vcd \
-  POWER_IR_FIGURES=$(POWER_DIR)/figures_$(POWER_IR_CORNER).txt POWER_IR_WORK=$(POWER_DIR)/ir_$(1) POWER_IR_REPORT=$(2) $(3) \
-  openroad -no_init -no_splash -threads $(POWER_JOBS) -exit flow/scripts/power_ir.tcl
-
-power-ir: $(POWER_DIR)/figures_$(POWER_IR_CORNER).txt $(POWER_ACTIVITY)/shift.vcd $(call power_libs,$(POWER_IR_CORNER))
-	rm -f $(POWER_DIR)/ir_*.rpt
-	$(call power_sources_unchanged,$(POWER_VIEWS)/sources.md5)
-	status=0; \
-	$(foreach level,$(POWER_IR_LEVELS),$(call power_ir,$(level),$(POWER_DIR)/ir_$(level).rpt) > $(POWER_DIR)/ir_$(level).log 2>&1 || status=1; \
-	  cat $(POWER_DIR)/ir_$(level).rpt 2>/dev/null || { tail -20 $(POWER_DIR)/ir_$(level).log; status=1; };) \
-	$(call power_sources_unchanged,$(POWER_VIEWS)/sources.md5); \
-	exit $$status
-
 # Each bad input must fail its check: limits tightened below the measured
 # ratios, the workload's activity given to the idle run, figures files with a
-# line that the check cannot read or without the shift run, a shift window
-# that opens before the chains are full, a wrong flop count, and for the
-# static drop a tightened limit, a missing activity file and feed points off
-# the top layer.
+# line that the check cannot read, without the shift run or with a shift run
+# above the workload, a shift window that opens before the chains are full,
+# and a wrong flop count.
 POWER_NEGATIVE := $(POWER_DIR)/negative
 POWER_FIGURES_ALL := $(foreach corner,$(POWER_CORNERS),$(POWER_DIR)/figures_$(corner).txt)
-power-negative: $(POWER_FIGURES_ALL) $(POWER_ACTIVITY)/shift.vcd $(call power_libs,SS) $(call power_libs,$(POWER_IR_CORNER))
+power-negative: $(POWER_FIGURES_ALL) $(POWER_ACTIVITY)/shift.vcd $(call power_libs,SS)
 	rm -rf $(POWER_NEGATIVE)
 	mkdir -p $(POWER_NEGATIVE)/activity
 	for run in $(POWER_RUNS); do ln -s $(abspath $(POWER_ACTIVITY))/$$run.vcd $(POWER_NEGATIVE)/activity/$$run.vcd; done
@@ -207,8 +180,9 @@ power-negative: $(POWER_FIGURES_ALL) $(POWER_ACTIVITY)/shift.vcd $(call power_li
 	sed '0,/^run /s/^run /rnu /' $(POWER_DIR)/figures_SS.txt > $(POWER_NEGATIVE)/garbled.txt
 	sed 's/^run shift total /run shift totl /' $(POWER_DIR)/figures_SS.txt > $(POWER_NEGATIVE)/garbled_shift.txt
 	grep -v '^\(run\|tile\) shift ' $(POWER_DIR)/figures_SS.txt > $(POWER_NEGATIVE)/no_shift.txt
-	echo "ir_drop_pct = 0.001" > $(POWER_NEGATIVE)/tight_limits.toml
-	sed 's/\["M9",/["M8",/' signoff/attic_ec.bumps.toml > $(POWER_NEGATIVE)/bumps_m8.toml
+	awk '$$1 == "run" && $$2 == "workload" { print "run shift total " 2 * $$4 " tiles " 2 * $$6 " top " 2 * $$8 " annotated " $$10 " drivers " $$12; next } \
+	  $$1 == "run" && $$2 == "shift" { next } { print }' $(POWER_DIR)/figures_$(POWER_IR_CORNER).txt > $(POWER_NEGATIVE)/shift_over.txt
+	grep '^run workload ' $(POWER_DIR)/figures_$(POWER_IR_CORNER).txt >> $(POWER_NEGATIVE)/shift_over.txt
 	failed=0; \
 	expect() { \
 	  name=$$1 message=$$2; shift 2; \
@@ -221,7 +195,7 @@ power-negative: $(POWER_FIGURES_ALL) $(POWER_ACTIVITY)/shift.vcd $(call power_li
 	  fi; \
 	}; \
 	check() { \
-	  env $(power_check) POWER_FIGURES="$(POWER_FIGURES_ALL)" POWER_IR_LEVELS=$(POWER_NEGATIVE)/$$name.levels \
+	  env $(power_check) POWER_FIGURES="$(POWER_FIGURES_ALL)" \
 	    POWER_REPORT=$(POWER_NEGATIVE)/$$name.rpt "$$@" tclsh flow/scripts/power_check.tcl; \
 	}; \
 	shift_run() { \
@@ -241,10 +215,6 @@ power-negative: $(POWER_FIGURES_ALL) $(POWER_ACTIVITY)/shift.vcd $(call power_li
 	expect runs_without_shift "leave out shift" check POWER_RUNS="workload partial idle"; \
 	expect shift_early_window "is not full when the window opens" shift_run 0 +power_from_ns=1000; \
 	expect shift_flop_count "FAIL shift: the chains hold" shift_run 1 +power_from_ns=$$(( $(POWER_SHIFT_FILL) * 5 )); \
-	expect ir_tight_limit "FAIL: VDD drop at shift" \
-	  $(call power_ir,ec_tile,$(POWER_NEGATIVE)/ir_tight_limit.rpt,POWER_IR_WORK=$(POWER_NEGATIVE)/ir_tight_limit POWER_IR_LIMITS=$(POWER_NEGATIVE)/tight_limits.toml); \
-	expect ir_missing_activity "none.vcd is missing" \
-	  $(call power_ir,attic_ec,$(POWER_NEGATIVE)/ir_missing_activity.rpt,POWER_IR_WORK=$(POWER_NEGATIVE)/ir_missing_activity POWER_IR_ACTIVITY=$(POWER_NEGATIVE)/none.vcd); \
-	expect ir_sources_layer "feeds VDD on M8" \
-	  $(call power_ir,attic_ec,$(POWER_NEGATIVE)/ir_sources_layer.rpt,POWER_IR_WORK=$(POWER_NEGATIVE)/ir_sources_layer POWER_IR_SOURCES=$(POWER_NEGATIVE)/bumps_m8.toml); \
+	expect shift_over_workload "shift draws more than the workload at attic_ec" \
+	  check POWER_FIGURES=$(POWER_NEGATIVE)/shift_over.txt; \
 	exit $$failed

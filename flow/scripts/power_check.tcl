@@ -3,7 +3,6 @@ set limits [dict create partial $::env(POWER_PARTIAL_MAX) idle $::env(POWER_IDLE
 set ir_corner $::env(POWER_IR_CORNER)
 set lines {}
 set failed 0
-set ir_levels {}
 set ir_weighed 0
 
 proc fail {what} {
@@ -100,9 +99,10 @@ foreach file $::env(POWER_FIGURES) {
   }
   lappend lines {*}$verdicts
 
-  # Shift is judged for static drop at a level where it draws more than the
-  # workload, whose drop sign-off judges: the whole design at the top, and
-  # the tile with the highest power in each run at the tile.
+  # Sign-off judges static drop at the workload's power only. Where shift
+  # draws more than the workload at a level (the whole design at the top,
+  # the tile with the highest power in each run at the tile), its drop is
+  # not judged, and the check fails.
   if {$corner eq $ir_corner && [dict exists $totals shift] && [dict exists $highest_tile shift]
       && [dict exists $highest_tile workload]} {
     set ir_weighed 1
@@ -110,26 +110,24 @@ foreach file $::env(POWER_FIGURES) {
     set tile_ratio [expr {[dict get $highest_tile shift] / [dict get $highest_tile workload]}]
     lappend lines "shift at $corner: [format %.1f [expr {100.0 * $top_ratio}]]% of the workload in all,\
       highest tile [format %.1f [expr {100.0 * $tile_ratio}]]% of the workload's highest"
+    set over {}
     if {$tile_ratio > 1.0} {
-      lappend ir_levels ec_tile
+      lappend over ec_tile
     }
     if {$top_ratio > 1.0} {
-      lappend ir_levels attic_ec
+      lappend over attic_ec
     }
-    if {[llength $ir_levels] > 0} {
-      lappend lines "static drop at shift: judged at [join $ir_levels { and }] (make power-ir)"
+    if {[llength $over]} {
+      fail "shift draws more than the workload at [join $over { and }] at $corner, and static drop at shift power is not judged"
     } else {
-      lappend lines "static drop at shift: not judged, since shift draws less than the workload at both levels"
+      lappend lines "static drop at shift: not judged on its own, since shift draws less than the workload, whose drop sign-off judges, at both levels"
     }
   }
 }
 
 if {!$ir_weighed} {
-  fail "no $ir_corner figures of the shift and workload runs to weigh for static drop"
+  fail "no $ir_corner figures of the shift and workload runs to weigh against each other"
 }
-set handle [open $::env(POWER_IR_LEVELS) w]
-puts $handle $ir_levels
-close $handle
 
 if {$failed == 0 && [llength $lines] == 0} {
   fail "no figures were read"
