@@ -136,14 +136,14 @@ $(B)/9_route.spef: $(call inputs,$(RECORDS)/9_route_extract,$(B)/9_route.odb flo
 # ECO_ROUTE_UNROUTE are treated so from the start. ECO_ROUNDS = 2 runs a
 # second round on the first one's routed and extracted database, with the
 # level's ECO2_ENV settings, and ECO_ROUNDS = 3 a third on the second's,
-# with ECO3_ENV. ECO_ROUNDS = 0 takes the routed database to the final
-# stage as it is.
+# with ECO3_ENV, and so on to ECO_ROUNDS = 5 with ECO5_ENV. ECO_ROUNDS = 0
+# takes the routed database to the final stage as it is.
 ECO_ROUTE_RETRIES ?= 3
 # The ECO rounds' detailed routes run at ECO_ROUTE_THREADS (the level's
 # setting, else THREADS); a route repeats exactly only at the same count.
 ECO_ROUTE_THREADS ?= $(THREADS)
 ECO_ROUNDS ?= 1
-ECO_LAST := $(if $(filter 0,$(ECO_ROUNDS)),9_route,$(if $(filter 3,$(ECO_ROUNDS)),9_eco3,$(if $(filter 2,$(ECO_ROUNDS)),9_eco2,9_eco)))
+ECO_LAST := $(if $(filter 0,$(ECO_ROUNDS)),9_route,$(if $(filter 5,$(ECO_ROUNDS)),9_eco5,$(if $(filter 4,$(ECO_ROUNDS)),9_eco4,$(if $(filter 3,$(ECO_ROUNDS)),9_eco3,$(if $(filter 2,$(ECO_ROUNDS)),9_eco2,9_eco)))))
 # 1: round, 2: database it starts from, 3: settings of the round, 4: a
 # script that the round runs after eco.tcl, in a session of its own
 define eco_round
@@ -169,6 +169,25 @@ $(eval $(call eco_round,9_eco2,9_eco,$(ECO2_ENV),flow/scripts/eco_unrouted.tcl))
 $(B)/9_eco2.spef: $(call inputs,$(RECORDS)/9_eco2_extract,$(B)/9_eco2.odb flow/scripts/extract.tcl $(SDC) $(LIBS_SS),EXTRACT_STAGE=9_eco2)
 	EXTRACT_STAGE=9_eco2 $(OPENROAD) flow/scripts/extract.tcl > $(B)/logs/9_eco2_extract.log 2>&1 || { tail -20 $(B)/logs/9_eco2_extract.log; exit 1; }
 $(eval $(call eco_round,9_eco3,9_eco2,$(ECO3_ENV),flow/scripts/eco_remake.tcl))
+$(B)/9_eco3.spef: $(call inputs,$(RECORDS)/9_eco3_extract,$(B)/9_eco3.odb flow/scripts/extract.tcl $(SDC) $(LIBS_SS),EXTRACT_STAGE=9_eco3)
+	EXTRACT_STAGE=9_eco3 $(OPENROAD) flow/scripts/extract.tcl > $(B)/logs/9_eco3_extract.log 2>&1 || { tail -20 $(B)/logs/9_eco3_extract.log; exit 1; }
+# The fourth and fifth rounds start with a clock session (eco_clock.tcl)
+# on the round before's extracted database. Their repair then reads the
+# round before's parasitics, which lack only the nets that the clock
+# session changed.
+# 1: round, 2: round before, 3: the round's settings
+define eco_clock_session
+$(B)/$(1)_pre.odb: $(call inputs,$(RECORDS)/$(1)_pre,$(B)/$(2).odb $(B)/$(2).spef flow/scripts/eco_clock.tcl flow/scripts/open.tcl $(SDC) $(LIBS_SS),ECO_IN=$(2) ECO_OUT=$(1)_pre $(3)) | $(B)/logs $(B)/reports
+	env ECO_IN=$(2) ECO_OUT=$(1)_pre $(3) $(OPENROAD) flow/scripts/eco_clock.tcl > $(B)/logs/$(1)_pre.log 2>&1 || { tail -20 $(B)/logs/$(1)_pre.log; exit 1; }
+$(B)/$(1)_pre.spef: $(B)/$(2).spef
+	cp $$< $$@
+endef
+$(eval $(call eco_clock_session,9_eco4,9_eco3,$(ECO4_ENV)))
+$(eval $(call eco_round,9_eco4,9_eco4_pre,$(ECO4_ENV),flow/scripts/eco_remake.tcl))
+$(B)/9_eco4.spef: $(call inputs,$(RECORDS)/9_eco4_extract,$(B)/9_eco4.odb flow/scripts/extract.tcl $(SDC) $(LIBS_SS),EXTRACT_STAGE=9_eco4)
+	EXTRACT_STAGE=9_eco4 $(OPENROAD) flow/scripts/extract.tcl > $(B)/logs/9_eco4_extract.log 2>&1 || { tail -20 $(B)/logs/9_eco4_extract.log; exit 1; }
+$(eval $(call eco_clock_session,9_eco5,9_eco4,$(ECO5_ENV)))
+$(eval $(call eco_round,9_eco5,9_eco5_pre,$(ECO5_ENV),flow/scripts/eco_remake.tcl))
 $(eval $(call stage,10_final,$(B)/$(ECO_LAST).odb,final,$(LIBS_FF),FINAL_INPUT=$(ECO_LAST)))
 $(B)/10_final.odb: export FINAL_INPUT = $(ECO_LAST)
 

@@ -124,7 +124,7 @@ export ECO_HOLD_ALLOW_SETUP = 0
 export ECO_LOCK_UNCHANGED = 1
 export ECO_PAD_SITES = 1
 ECO_ROUTE_UNROUTE = u_hub.pole_table\[170\]_reg/D pole_load\[6\]_reg/SI
-ECO_ROUNDS = 3
+ECO_ROUNDS = 5
 # The ECO's detailed route runs at ECO_ROUTE_THREADS, the rest of the flow
 # at THREADS; a route repeats exactly only at the same count.
 ECO_ROUTE_THREADS = 14
@@ -134,6 +134,15 @@ ECO_ROUTE_THREADS = 14
 # over ECO_DATA_SLEW_PS through their far loads.
 ECO2_ENV = ECO_CLOCK_REACH_UM=0 SETUP_MARGIN_PS=15 ECO_HOLD_SETUP_MARGIN_PS=15 ECO_PORT_LATE_PS=45 ECO_PORT_RADIUS_UM=40 ECO_DATA_SLEW_PS=300 ECO_CLOCK_PIN_SLEW_PS=70
 ECO3_ENV = ECO_CLOCK_REACH_UM=0 SETUP_MARGIN_PS=15 ECO_HOLD_SETUP_MARGIN_PS=15 ECO_PORT_LATE_PS=60 ECO_PORT_RADIUS_UM=40 ECO_PORT_TAP_GATE=1 ECO_CLOCK_PIN_SLEW_PS=70 ECO_DATA_SLEW_PS=300 HOLD_MARGIN_PS=25
+# The fourth and fifth rounds move no register. The fourth takes the port
+# skew delay buffers out above clock gates whose port registers are all
+# later than the mean by ECO_PORT_GATE_LATE_PS, and gives clock nets with
+# a register clock pin over ECO_CLOCK_PIN_SPLIT_PS a second driver in
+# parallel, in place of a buffer in series. The fifth puts a clock buffer
+# ahead of clock gates whose port registers are all earlier than the mean
+# by ECO_PORT_GATE_EARLY_PS.
+ECO4_ENV = ECO_CLOCK_REACH_UM=0 SETUP_MARGIN_PS=15 ECO_HOLD_SETUP_MARGIN_PS=15 ECO_PORT_LATE_PS=0 ECO_PORT_GATE_LATE_PS=45 ECO_CLOCK_PIN_SLEW_PS=0 ECO_CLOCK_PIN_SPLIT_PS=60 ECO_DATA_SLEW_PS=300 HOLD_MARGIN_PS=25
+ECO5_ENV = ECO_CLOCK_REACH_UM=0 SETUP_MARGIN_PS=15 ECO_HOLD_SETUP_MARGIN_PS=15 ECO_PORT_LATE_PS=0 ECO_PORT_GATE_LATE_PS=0 ECO_PORT_GATE_EARLY_PS=60 ECO_CLOCK_PIN_SLEW_PS=0 ECO_CLOCK_PIN_SPLIT_PS=0 ECO_DATA_SLEW_PS=300 HOLD_MARGIN_PS=25
 export ECO_DATA_REACH_UM = 40
 export ECO_DATA_STEP_UM = 100
 export ECO_DATA_GROUP_UM = 30
