@@ -179,55 +179,138 @@ to move those gates' clock inputs to an earlier net of their parent
 branch, and to give the 11 clock pins over 60 ps at TT a buffer; it needs
 a fourth round, which was not run.
 
+Fourth round
+------------
+
+Each of the last two rounds starts with a clock session
+(``flow/scripts/eco_clock.tcl``) on the round before's extracted database,
+ahead of the round's repair, so that the repair's hold pass sees the clock
+arrivals that the edits give. The repair then reads the round before's
+parasitics, which lack only the nets that the clock session changed. The
+third round's edits had shown the trap in moving single registers: its
+moves put them on their gates' output nets (predicted 43 ps after the
+mean), and its clock pin slew step then gave those nets a buffer in
+series, which took them back. The clock sessions move no register.
+
+The fourth round (8c878f1) takes out the global-route skew buffer above
+the gates of tiles 9 to 11, and gives the slow leaf net of tile 4's port
+gate a second driver in parallel, from ``9_eco4_pre.log``::
+
+   eco: grt_skew_buffer_313220 above pair_tile\[11\].u_port_registers.res_gate.icg taken out, its 1 loads onto clknet_3_4_0_clk_regs: worst port register below from 96.2 to 49.2 ps off the mean (predicted, shift -46.9)
+   eco: clock net clknet_1_0__leaf_pair_tile\[4\].u_port_registers.res_clk: 11 registers up to 69.7 ps of clock slew; 5 of them, 62 um from the driver on average, move to eco_clock_split_114734 on clknet_0_pair_tile\[4\].u_port_registers.res_clk
+
+The round's repair then read hold at -36.6 ps and inserted 89 hold
+buffers (hold +25.0 ps, setup +30.9 ps in its session), and 1,720 nets
+were routed again. The detailed route stopped once on DRT-1231 at
+``command_wdata[3]_reg/D`` and took 27 minutes the second time, clean. The
+round took 57 minutes from the third round's extraction to the views.
+
+Its whole sign-off run was stopped once the ``ir`` check had passed, with
+DRC left. Every check that ran passed but ``clocks``, with one failure
+left::
+
+   fail port_skew/func/SS/clk: 0.064247 ns (at most 0.0625), pair_tile[15].tile_adc_data[1]_reg/CLK at 0.6432, mean 0.7074; 10 of 467 port registers over
+
+The ``res_data`` registers of tiles 9 to 11 were no longer over, nor any
+clock pin over the slew limit at TT. The ten ``adc_data`` registers behind
+tile 15's port gate, now the early end, were 68.3 to 68.7 ps before the
+mean on the round's own extraction.
+
+Fifth round
+-----------
+
+The fifth round (8c878f1) puts a clock buffer (BUFx4) ahead of each clock
+gate whose port registers are all earlier than the mean by more than
+60 ps on the extraction, counted as 25 ps. A test session on the fourth
+round's final extraction chose the one gate::
+
+   eco: clock gate pair_tile\[15\].u_port_registers.adc_gate.icg: 10 port registers 68.3 to 68.7 ps before the mean, take eco_gate_buffer_114824 ahead of the gate: worst from 68.7 to 43.7 ps off the mean (predicted)
+
+The round's repair read hold at +18.3 ps and setup at +32.9 ps, inserted
+10 hold buffers, and 233 nets were routed again. The route took 27
+minutes and ended clean with no DRT-1231 stop, and the round 33 minutes
+from the fourth round's extraction to the views.
+
+Sign-off after five rounds
+--------------------------
+
+The first whole run on the fifth round's layout passed every check, and
+failed only on the ``signoff/pending`` row of the old ``clocks`` item
+(``nothing fails under the pending row attic_ec:clocks: remove the
+row``). It was stopped, the row was taken out, and the whole run made
+again at 1300e81 (2,300 s at 10 jobs, beside the power check)::
+
+   PASS  slack        30 of 30 items passed, 511 s
+   PASS  clocks       16 of 16 items passed, 705 s
+   PASS  ir           2 of 2 items passed, 892 s
+   PASS  drc          3 of 3 items passed, 2288 s
+   figures: ... cell_area_um2=2769.8 wire_length_um=4.2061e+05 power_mw=143.84 period_ns=1.25 setup_slack_ns=0.031174 hold_slack_ns=0.019348 ...
+   SIGNOFF PASS attic_ec: 30 passed; not applicable: frozen, antenna, faults, record
+
 Own checks
 ----------
 
-``make LEVEL=attic_ec check-targets``::
+On the fifth round's layout (1300e81), ``make LEVEL=attic_ec
+check-targets``::
 
-   attic_ec slvt_share: 0.8% (163 SLVT of 21186 standard cells, ...), limit at most 25%: PASS
+   attic_ec slvt_share: 0.8% (163 SLVT of 21286 standard cells, ...), limit at most 25%: PASS
    attic_ec gated_flops: 91.9% (2184 of 2377 flops behind 124 ICGs, ...), limit at least 90%: PASS
    attic_ec tile_clock_insertion_spread: min 388.8 ps, mean 398.7 ps, max 407.4 ps over 16 tile clk pins, no limit: REPORT
-   attic_ec top_port_register_insertion: min 691.5 ps, mean 764.1 ps, max 861.7 ps over 1028 top registers at the ports and tile pins, no limit: REPORT
-   attic_ec port_register_skew: 140.6 ps from the mean of 721.1 ps, from 684.6 ps to 861.7 ps over 3428 registers on both sides of the tile pins, limit at most 62.5 ps (5% of the clk period): FAIL
+   attic_ec top_port_register_insertion: min 698.7 ps, mean 762.2 ps, max 862.1 ps over 1028 top registers at the ports and tile pins, no limit: REPORT
+   attic_ec port_register_skew: 141.4 ps from the mean of 720.6 ps, from 684.6 ps to 862.1 ps over 3428 registers on both sides of the tile pins, limit at most 62.5 ps (5% of the clk period): FAIL
 
-The tile's: SLVT 0.1%, gated flops 99.4%, port register skew 15.9 ps.
-``make check-views`` at both levels: pins, supply pins, obstructions, setup
-and input hold agree through the views within 0.2 ps; hold at the ``res_``
-outputs reads later through the views by up to 34.8 ps at SS on the top
-(res_data[49]) and 37.6 ps on the tile (res_data[11]), a miss as before.
+The tile's, on its own layout of 98c872f: SLVT 0.1%, gated flops 99.4%,
+port register skew 15.9 ps. The check reads each register's latest
+arrival, and sign-off the midpoint of its early and late arrival, so the
+late end here (the pole engine's port registers) passes in sign-off.
 
-``make flat-timing`` on sign-off's netlists and parasitics of both
-levels::
+``make LEVEL=attic_ec check-views``: pins, supply pins, obstructions,
+setup and input hold agree through the views within 0.2 ps. Hold at the
+``res_`` outputs reads later through the views by 33.9 ps at SS (at
+``res_data[101]``), 23.1 ps at TT and 17.6 ps at FF, a miss as before, and
+the tile's view, unchanged since 98c872f, by up to 37.6 ps.
 
-   flat_timing func SS: ports        setup    819 endpoints, 0 failing, worst     57.0 ... hold    663 endpoints, 15 failing, worst    -20.9 (adc_data[138] -> pair_tile[13].tile_adc_data[8]_reg/D)
+``make LEVEL=attic_ec flat-timing`` on sign-off's netlists and parasitics
+of both levels::
+
+   flat_timing func SS: ports        setup    819 endpoints, 0 failing, worst     77.7 ... hold    663 endpoints, 18 failing, worst    -16.3 (adc_data[132] -> pair_tile[13].tile_adc_data[2]_reg/D)
    flat_timing func SS: max slew 0 pins over their limit
-   flat_timing func FF: ports        setup    879 endpoints, 0 failing, worst    264.0 ... hold    666 endpoints, 132 failing, worst    -13.3 (adc_data[92] -> pair_tile[9].tile_adc_data[2]_reg/D)
+   flat_timing func FF: ports        setup    879 endpoints, 0 failing, worst    283.0 ... hold    666 endpoints, 121 failing, worst    -11.5 (adc_data[152] -> pair_tile[15].tile_adc_data[2]_reg/D)
    flat_timing func FF: max slew 0 pins over their limit
 
 No path inside the tiles, between tiles or between the levels misses, and
-no pin inside the tiles is over its slew limit (631 on the sixth pass): the
-tile's pin limits in its views reached the top's repair. The input-port
-hold misses come from the check's budgets, which count from the mean over
-the top's and the tiles' registers, as on the sixth pass. The shift-mode
-sessions read the same hold and met setup (+528.4 ps at SS).
+no pin is over its slew limit. The input-port hold misses come from the
+check's budgets, which count from the mean over the top's and the tiles'
+registers. The shift-mode sessions read the same hold and met setup
+(+529.2 ps at SS).
 
 ``make scan-shift-top`` on the routed netlists of both levels: ``scan
-shift attic_ec: 11 passed, 0 failed`` (1,461 s).
+shift attic_ec: 11 passed, 0 failed`` (1,665 s).
 
 ``make LEVEL=attic_ec power`` on both routed netlists with their
-parasitics::
+parasitics, now with the scan shift run (``scan_en`` high, both clocks at
+5 ns, random data through every chain, from ``tb/power/shift_bench.sv``),
+in 3,390 s::
 
    run          tiles (mW)     top (mW)   total (mW)  of workload
-   workload        111.460        5.866      117.326       100.0%
-   partial          31.226        4.089       35.316        30.1%
-   idle              4.576        3.564        8.140         6.9%
-   (TT) workload   138.527        6.978      145.505       100.0%
-   (TT) partial     36.878        4.762       41.640        28.6%
-   (TT) idle         3.072        4.112        7.184         4.9%
+   workload        111.460        5.873      117.333       100.0%
+   partial          31.226        4.088       35.314        30.1%
+   idle              4.576        3.563        8.139         6.9%
+   shift            25.409        2.670       28.080        23.9%
+   (TT) workload   138.527        6.987      145.513       100.0%
+   (TT) partial     36.878        4.761       41.639        28.6%
+   (TT) idle         3.072        4.110        7.182         4.9%
+   (TT) shift       30.125        3.108       33.234        22.8%
+   shift at TT: 22.8% of the workload in all, highest tile 21.9% of the workload's highest
    power check: PASS
 
-Power in scan shift was not measured: the power check runs the
-workload, partial and idle activity only (``signoff/pending``).
+Shift draws less than the workload at both levels, so its static drop,
+which sign-off does not judge, lies under the workload's, which the
+``ir`` check passed. The check would fail if shift drew more.
+``make LEVEL=attic_ec power-negative`` fails the check on each of its 11
+bad inputs, among them a shift run above the workload (``FAIL: shift
+draws more than the workload at attic_ec at TT``), a shift window that
+opens before the chains are full and a flop count one off.
 
 Before and after
 ----------------
@@ -246,10 +329,13 @@ Before and after
      - 388.8 to 407.4 ps
    * - port register skew across the tile pins
      - 133.6 ps
-     - 140.6 ps
+     - 141.4 ps
    * - ECO rounds
      - 3
-     - 3
+     - 5
    * - top sign-off
      - SIGNOFF PASS attic_ec: 29 passed
-     - SIGNOFF FAIL attic_ec: 29 passed; failed: clocks
+     - SIGNOFF PASS attic_ec: 30 passed
+   * - power in scan shift at TT
+     - not measured
+     - 33.23 mW, 22.8% of the workload

@@ -353,6 +353,17 @@ the deck. Commits name the tree that the run was made on.
      - 146,974 um2 die
      - 7d498d2
      - `Eighth pass <attic_ec_eighth_pass.rst>`_
+   * - eighth pass, top, five ECO rounds
+     - attic_ec
+     - whole sign-off: ``SIGNOFF PASS attic_ec: 30 passed``
+     - +31.2
+     - 0
+     - +19.3
+     - 0
+     - 0 (router); deck passed on sign-off's windows
+     - 146,974 um2 die
+     - 1300e81 (flow 8c878f1)
+     - `Eighth pass <attic_ec_eighth_pass.rst>`_
 
 Build times
 -----------
@@ -360,8 +371,10 @@ Build times
 On the machine of the eighth pass the tile took 29 minutes from its
 floorplan to GDS at 8 threads, and the top 3 minutes to detailed placement,
 5 for the tree stage, 28 for global route, 47 for the detailed route at 12
-threads and 31 to 34 for each ECO round's route at 14; the top's whole
-sign-off run took 31 minutes at 11 jobs.
+threads and 27 to 34 for each ECO round's route at 14, with 33 to 57
+minutes for a whole round from the extraction to the views; the top's
+whole sign-off run took 31 minutes at 11 jobs, and 38 minutes at 10
+beside the power check, which took 57 minutes with its scan shift run.
 
 At 8 threads the tile took about 25 minutes from the RTL to GDS. The top
 took about two hours to its detailed route, then about 45 minutes for each

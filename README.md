@@ -13,14 +13,11 @@ The RTL is at fb10652, where both adaptation errors round away from zero
 and a tail section's numerator takes no update while its state lies from
 -64 to 63, so that a transmit pause no longer drives the tail numerators off
 (*Attic-EC interface*, Adaptation). The eighth pass rebuilt both levels on
-it. The tile is signed off whole, `SIGNOFF PASS ec_tile: 28 passed`. The
-top's whole sign-off, after three ECO rounds on the routed database,
-passes every check but `clocks`: port register skew reads 89.2 ps at SS
-against 62.5 on the `res_data` registers behind the port clock gates of
-tiles 9 to 11, and 11 clock pins are over the 60 ps slew limit at TT. That
-item stands in `signoff/pending`, so the top is not signed off on the
-current RTL. The top's last signed-off layout, the sixth pass, holds the
-RTL before the change (31f1f01). What chip integration needs is in
+it. Both levels are signed off whole on it: `SIGNOFF PASS ec_tile: 28
+passed` and, after five ECO rounds on the top's routed database,
+`SIGNOFF PASS attic_ec: 30 passed`. Three items of the project's own checks
+stay open in `signoff/pending` (below), so no release run was made.
+What chip integration needs is in
 [Attic-EC integration notes](doc/integration.rst).
 
 ## Targets and results
@@ -31,34 +28,34 @@ are listed below the table.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| core clock | 800 MHz (1.25 ns) | setup slack +132.5 ps (tile), +29.9 ps (top) | tile sign-off, 98c872f; top sign-off, 7d498d2 |
-| hold | no violation at any corner | +13.8 ps at FF (tile), +15.8 ps (top); flat across both levels -20.9 ps at SS on input ports (miss) | tile sign-off, 98c872f; top sign-off, 7d498d2 |
-| throughput | 12.8 Gsample/s | 12.8 | top sign-off `bench`, 7d498d2 |
-| latency | 4 cycles, adc_ to res_ | 4 | top sign-off `bench`, 7d498d2 |
+| core clock | 800 MHz (1.25 ns) | setup slack +132.5 ps (tile), +31.2 ps (top) | tile sign-off, 98c872f; top sign-off, 1300e81 |
+| hold | no violation at any corner | +13.8 ps at FF (tile), +19.3 ps (top); flat across both levels -16.3 ps at SS on input ports (miss) | tile sign-off, 98c872f; top sign-off, 1300e81; flat timing, 1300e81 |
+| throughput | 12.8 Gsample/s | 12.8 | top sign-off `bench`, 1300e81 |
+| latency | 4 cycles, adc_ to res_ | 4 | top sign-off `bench`, 1300e81 |
 | echo after a transmit pause | cancelled as before the pause | residual 0.95 to 1.00 counts rms after a pause of 2,607 cycles against 0.93 to 0.98 before (15.0 to 31.5 on the RTL before fb10652) | top bench `echo,pause`, e8304ff (`runs/transmit_pause.rst`) |
 | tile cells | about 24,000 | 25,384 at synthesis with ABC's buffers, TAPS = 16 | tile sign-off `size`, 98c872f |
-| top's own cells | about 12,000 | 10,383 at synthesis | top sign-off `size`, 7d498d2 |
-| outline | tile at most 6,050 um2, top at most 147,000 um2 | 6,046.6 um2 (tile), 146,974 um2 (top) | tile sign-off `goals`, 98c872f; top sign-off, 7d498d2 |
+| top's own cells | about 12,000 | 10,383 at synthesis | top sign-off `size`, 1300e81 |
+| outline | tile at most 6,050 um2, top at most 147,000 um2 | 6,046.6 um2 (tile), 146,974 um2 (top) | tile sign-off `goals`, 98c872f; top sign-off `goals`, 1300e81 |
 | tile utilization | 60% at start | 59.0% at start (outline held at 77.76 um) | floorplan check in CI, 7d498d2 |
-| SLVT | at most 25% of cells | 0.1% (tile, 16 of 25,934), 0.8% (top, 163 of 21,186) | check-targets, 7d498d2 |
-| gated flops | at least 90% | 99.4% (tile), 91.9% of the top's own (2,184 of 2,377) | check-targets, 7d498d2 |
-| static IR drop | 3% (0.5% tile, 2.5% top) | within the limits at both levels (`ir` passed) | tile sign-off, 98c872f; top sign-off, 7d498d2 |
-| port register skew | within 62.5 ps of the mean | 15.9 ps (tile); top 89.2 ps at SS over its 467 port registers (miss) and 140.6 ps across the tile pins (miss) | tile check-clock; top sign-off `clocks` and check-clock, 7d498d2 |
-| clock slew at TT | at most 60 ps | met (tile); top 67.4 ps at 11 pins (miss) | tile and top sign-off `clocks` |
+| SLVT | at most 25% of cells | 0.1% (tile, 16 of 25,934), 0.8% (top, 163 of 21,286) | check-targets, 7d498d2 (tile) and 1300e81 (top) |
+| gated flops | at least 90% | 99.4% (tile), 91.9% of the top's own (2,184 of 2,377) | check-targets, 7d498d2 (tile) and 1300e81 (top) |
+| static IR drop | 3% (0.5% tile, 2.5% top) | within the limits at both levels (`ir` passed) | tile sign-off, 98c872f; top sign-off, 1300e81 |
+| port register skew | within 62.5 ps of the mean | 15.9 ps (tile); top within the limit over its 467 port registers (`clocks` passed), 141.4 ps across the tile pins (miss) | tile check-clock; top sign-off `clocks` and check-clock, 1300e81 |
+| clock slew at TT | at most 60 ps | met at both levels (`clocks` passed) | tile and top sign-off, 98c872f and 1300e81 |
 | data slew | at most 320 ps | met at both levels (`electrical` passed) | tile and top sign-off |
-| idle power | at most 15% of full load | 6.9% at SS (8.14 of 117.33 mW), 4.9% at TT | power, 7d498d2 |
-| partial power | at most 40% of full load | 30.1% at SS (35.32 mW), 28.6% at TT (41.64 mW) | power, 7d498d2 |
-| scan shift power | measured | not measured (miss, `signoff/pending`) | none |
-| workload power at TT | reported | 8.65 mW a tile (sign-off `power`), 145.51 mW in all in place (power check) | tile sign-off, 98c872f; power, 7d498d2 |
-| hand-off | tile and top GDS, LEF, Liberty at SS and FF, three-mode power | `make handoff` builds both levels' sets into `build/handoff/`, LEF and Liberty committed in `views/` (sign-off `rebuilt` 4 of 4 at both levels); hold at the `res_` outputs reads up to 34.8 ps optimistic at SS through the top's view and 37.6 ps through the tile's (miss) | `make check-views`, 7d498d2 |
-| sign-off | `SIGNOFF PASS` at both levels | tile `SIGNOFF PASS ec_tile: 28 passed`; top `SIGNOFF FAIL attic_ec (not signed off): 29 passed; failed: clocks` | tile sign-off, 98c872f; top sign-off, 7d498d2 |
+| idle power | at most 15% of full load | 6.9% at SS (8.14 of 117.33 mW), 4.9% at TT | power, 1300e81 |
+| partial power | at most 40% of full load | 30.1% at SS (35.31 mW), 28.6% at TT (41.64 mW) | power, 1300e81 |
+| scan shift power | measured | 28.08 mW at SS (23.9% of the workload), 33.23 mW at TT (22.8%); less than the workload at both levels, whose static drop sign-off judges | power, 1300e81 |
+| workload power at TT | reported | 8.65 mW a tile (sign-off `power`), 145.51 mW in all in place (power check) | tile sign-off, 98c872f; power, 1300e81 |
+| hand-off | tile and top GDS, LEF, Liberty at SS and FF, three-mode power | `make handoff` builds both levels' sets into `build/handoff/`, LEF and Liberty committed in `views/` (sign-off `rebuilt` 4 of 4 at both levels); hold at the `res_` outputs reads up to 33.9 ps optimistic at SS through the top's view and 37.6 ps through the tile's (miss) | `make check-views`, 7d498d2 (tile) and 1300e81 (top) |
+| sign-off | `SIGNOFF PASS` at both levels | tile `SIGNOFF PASS ec_tile: 28 passed`; top `SIGNOFF PASS attic_ec: 30 passed` | tile sign-off, 98c872f; top sign-off, 1300e81 |
 
 | run | command | record |
 |---|---|---|
 | tile sign-off | `signoff run signoff/ec_tile.toml --record` at 98c872f | [Eighth pass](runs/attic_ec_eighth_pass.rst) |
-| top sign-off | `signoff run signoff/attic_ec.toml --record` on the eighth pass after its third ECO round (flow 7d498d2) | [Eighth pass](runs/attic_ec_eighth_pass.rst) |
+| top sign-off | `signoff run signoff/attic_ec.toml --record -j 10` on the eighth pass after its fifth ECO round (flow 8c878f1), at 1300e81 | [Eighth pass](runs/attic_ec_eighth_pass.rst) |
 | check-targets, check-views | `make LEVEL=<level> check-targets` and `check-views` on the eighth pass | [Eighth pass](runs/attic_ec_eighth_pass.rst) |
-| power | `make LEVEL=attic_ec power` on the eighth pass | [Eighth pass](runs/attic_ec_eighth_pass.rst) |
+| power | `make LEVEL=attic_ec power` on the eighth pass after its fifth ECO round, with the scan shift run | [Eighth pass](runs/attic_ec_eighth_pass.rst) |
 | transmit pause | the benches' `pause` and `echo,pause` runs, and `tb/before_mend/run.sh` on the RTL before fb10652 | [Transmit pause](runs/transmit_pause.rst) |
 | convergence | `python3 model/convergence.py` on the models before and after fb10652 | [Adaptation convergence](runs/adaptation_convergence.rst) |
 
@@ -83,7 +80,10 @@ Closed:
 - The tile from RTL to GDS with its hand-off views, signed off whole on
   the eighth pass. Its outline and pins are held where the top's array
   expects them (`CORE_SIDE_UM`, `PINS_FIXED`).
-- The top from RTL to GDS on the eighth pass, after three ECO rounds.
+- The top from RTL to GDS on the eighth pass, signed off whole after five
+  ECO rounds.
+- Power in all four modes on the routed netlists, scan shift included
+  (`make LEVEL=attic_ec power`, with its negative target).
 - The hand-off set of both levels (`make handoff`).
 - The four-state reset run (`make reset-x`), the target checks
   (`make check-targets`) and the flat timing check (`make flat-timing`),
@@ -91,24 +91,18 @@ Closed:
 
 Open (each stands in `signoff/pending` with its figures):
 
-- The top's sign-off `clocks`: port register skew and clock slew at the
-  `res_data` registers, above. The repair in view is to move the three
-  port clock gates' inputs to an earlier net of their branch, and to
-  buffer the slow clock net; it needs a fourth ECO round, which was not
-  run.
-- Port register skew across the tile pins (`make check-clock`): 140.6 ps
+- Port register skew across the tile pins (`make check-clock`): 141.4 ps
   against 62.5, with the tile clock pins within 18.6 ps of each other
-  (388.8 to 407.4 ps; 186.1 ps on the sixth pass).
+  (388.8 to 407.4 ps; 186.1 ps on the sixth pass). The top's own port
+  registers pass sign-off's port skew.
 - Flat timing across both levels: setup is met in every session, and no pin
-  inside the tiles is over its slew limit (631 on the sixth pass, before
-  the tile views carried the tile's pin limits). Hold misses by 20.9 ps at
-  SS on 15 input-port endpoints and by 13.3 ps at FF on 132, because the
-  check counts the input budgets from a mean that includes the tiles'
-  registers, where sign-off counts from the top's own
-  (`make flat-timing`, 7d498d2).
+  is over its slew limit. Hold misses by 16.3 ps at SS on 18 input-port
+  endpoints and by 11.5 ps at FF on 121, because the check counts the
+  input budgets from a mean that includes the tiles' registers, where
+  sign-off counts from the top's own (`make flat-timing`, 1300e81).
 - Hold through the hand-off views: the timing views carry only the late
   clock-to-output, so hold at the `res_` outputs reads later through them
-  than on the layouts, up to 34.8 ps at SS on the top and 37.6 ps on the
+  than on the layouts, up to 33.9 ps at SS on the top and 37.6 ps on the
   tile. An early view of each corner is the repair in view.
 - The global-route port skew rounds undo a move before they open the
   incremental global route (`port_skew.tcl`), which left one clock net of
