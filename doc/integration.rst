@@ -5,20 +5,18 @@ Attic-EC integration notes
 pair tiles (`ec_tile`) of the echo canceller in a 4 x 4 array. The register
 ring, the mode sequencers and the pole engine stand in a strip along the
 west edge and in the channels, and the port registers in strips along the
-edges beside their pins. Signals are routed on M7 and below. The supplies come in on an M8 and M9 mesh fed from flip-chip
-bumps. The chip drives the core clock `clk` at 800 MHz and the ring clock
-`ring_clk` at 100 MHz, asynchronous to it, and runs both at 200 MHz in scan
-shift.
+edges beside their pins. Signals are routed on M7 and below. The supplies
+come in on an M8 and M9 mesh fed from flip-chip bumps. The chip drives the
+core clock `clk` at 800 MHz and the ring clock `ring_clk` at 100 MHz,
+asynchronous to it, and runs both at 200 MHz in scan shift.
 
-The figures in these notes come from the top's sixth pass (RTL 31f1f01,
-flow e8e5872), the last layout of the top that was signed off whole. The
-RTL changed at fb10652 (adaptation rounding), and both levels were rebuilt
-on it as the eighth pass: its tile is signed off whole, and its top passes
-every sign-off check but ``clocks``. The eighth pass's figures are in the
-README's table and its run record (*Eighth pass: both levels rebuilt on the
-mended adaptation*), and they replace the ones here once the top is signed
-off. Each table names the run that made its figures, and the runs are
-listed with their commands and commits under Runs.
+The figures in these notes come from the current layout of both levels,
+the eighth pass on RTL fb10652. The top was closed with five ECO rounds on
+its routed database (flow 8c878f1). Both levels are signed off whole: the
+tile ends ``SIGNOFF PASS ec_tile: 28 passed`` and the top ``SIGNOFF PASS
+attic_ec: 30 passed; not applicable: frozen, antenna, faults, record``.
+Each table names the run that made its figures, and the runs are listed
+with their commands and commits under Runs.
 
 Views
 -----
@@ -64,12 +62,18 @@ are built and not committed.
 The kit has one set of extraction rules, so one SPEF serves the SS, TT and
 FF corners. The Liberty views are written from the func constraints without
 input drivers, with `scan_en` left free so that the arcs of shift mode are
-kept. Their pins carry no slew limit (see Sign-off coverage).
+kept. Each input pin carries a transition limit (its loads' 320 ps less the
+slew of the level's own wire) and each output a capacitance limit, so the
+level above repairs and judges the nets that it connects. The
+clock-to-output arcs come from the late path only, so hold at the `res_`
+outputs reads later through the views than on the layouts (see Sign-off
+coverage).
 
 The abstract LEF is written with every layer that the block uses blocked
 over the whole outline (``-bloat_occupied_layers``), and only the pins and
-supply straps stand out. At the top this blocks the monitor keep-out as
-well, which the monitor needs open on M1 to M5.
+supply straps stand out. The top's LEF gives its M9 and M8 straps as supply
+pins and leaves the monitor keep-out open on M1 to M5 and the implant
+layers.
 
 Outline
 -------
@@ -94,11 +98,10 @@ Outline
      - 146,974
      - 147,000
      - 0.54
-     - sixth pass sign-off, ``placement``
+     - top sign-off, ``placement``
 
-The area limits joined the locked limits at 2e5236a, after the last whole
-sign-off run of either level, so sign-off's ``goals`` check has not yet
-judged them. The tiles stand R0 at a pitch of 89.424 um in x and 88.56 um
+Sign-off's ``goals`` check judges the die area of both levels against
+these limits. The tiles stand R0 at a pitch of 89.424 um in x and 88.56 um
 in y, which leaves channels of 11.664 um and 10.8 um. How the sizes are
 derived is given in *Attic-EC specification*, Floorplan.
 
@@ -106,7 +109,7 @@ Pins
 ----
 
 Top pins lie on the die edge. The positions are measured from the die's
-lower left corner in the final DEF of the sixth pass.
+lower left corner.
 
 .. list-table::
    :header-rows: 1
@@ -116,41 +119,49 @@ lower left corner in the final DEF of the sixth pass.
      - edge
      - layer
      - position (um)
+     - run
    * - `adc_valid`, `adc_data`
      - 176
      - south
      - M5
      - x 75.2 to 349.0, each pair below its tile's column
+     - top layout, final DEF
    * - `tx_valid`, `tx_symbol`
      - 80
      - north
      - M5
      - x 81.7 to 340.1, each pair above its tile's column
+     - top layout, final DEF
    * - `res_valid`, `res_data`
      - 208
      - east
      - M4
      - y 49.3 to 323.1, each pair beside its tile's row
+     - top layout, final DEF
    * - `clk`, `rst_n`
      - 2
      - south
      - M5
      - x 213.2 and 213.0, in the channel between columns 1 and 2
+     - top layout, final DEF
    * - `ring_clk`, `ring_rst_n`, `ring_in_`, `ring_out_`
      - 68
      - west
      - M4
      - y 168.5 to 187.5, above the keep-out
+     - top layout, final DEF
    * - `scan_en`, `scan_in`, `scan_out`
      - 21
      - west
      - M4
      - y 85.4 to 363.0
+     - top layout, final DEF
    * - `VDD`, `VSS`
      - 19 straps each
      - top face
      - M9
      - see Supplies
+     - top layout, final DEF
 
 Tile pins follow the same data flow: `adc_` on the south edge and `tx_` on
 the north edge on M5, `res_` on the east edge on M4, and `clk`, `rst_n`,
@@ -166,7 +177,7 @@ In each corner's timing session the SDC takes the register whose arrival is
 nearest that mean as the reference pin of every input and output delay
 (``at_mean_arrival`` in ``flow/constraints/attic_ec.sdc``). An input that
 the SDC gives 500 ps therefore arrives up to 500 ps after the clock edge
-reaches that register, which at SS is about 1,367 ps after the edge at the
+reaches that register, which at SS is about 1,208 ps after the edge at the
 `clk` pin. The tiles' registers are not part of the mean.
 
 .. list-table::
@@ -178,25 +189,28 @@ reaches that register, which at SS is about 1,367 ps after the edge at the
      - registers in the mean
      - mean arrival, SS / TT / FF (ps)
      - reference register, SS / TT / FF
+     - run
    * - `clk`
      - south, M5
      - 1.25 / 5.0 ns
      - 2,044
-     - 866.7 / 646.5 / 522.9
-     - ``res_data[55]_reg`` / ``sequencer[3].u_sequencer.count_q[0]_reg``
-       / ``res_data[59]_reg``
+     - 707.6 / 528.3 / 426.0
+     - ``u_pole_engine.partial_q[72]_reg`` /
+       ``u_pole_engine.partial_q[62]_reg`` /
+       ``u_pole_engine.partial_q[122]_reg``
+     - top sign-off, ``clocks``
    * - `ring_clk`
      - west, M4
      - 10.0 / 5.0 ns
      - 333
-     - 180.4 / 129.9 / 101.7
-     - ``access_wdata[65]_reg`` / ``access_wdata[12]_reg`` /
-       ``access_addr[24]_reg``
+     - 179.1 / 129.0 / 101.0
+     - ``access_wdata[62]_reg`` / ``ring_out_data[27]_reg`` /
+       ``access_wdata[27]_reg``
+     - top sign-off, ``clocks``
 
-Figures are from the sixth pass sign-off, ``clocks`` and ``slack``. Shift mode
-reads the same arrivals, because both modes use the same trees. Scan has no
-clock pin of its own: chains 0 to 8 shift on `clk` and chain 9 on
-`ring_clk`.
+Shift mode reads the same arrivals and reference registers, because both
+modes use the same trees. Scan has no clock pin of its own: chains 0 to 8
+shift on `clk` and chain 9 on `ring_clk`.
 
 Inside the block `clk` also reaches the sixteen tile clock pins, whose own
 trees add their insertion. The project's clock check reads the latest
@@ -212,19 +226,20 @@ take each register midway between its early and late arrival.
      - FF (ps)
      - run
    * - top registers on `clk`, latest arrival, earliest to latest register
-     - 811.0 to 1,039.9
+       (mean)
+     - 671.5 to 862.1 (753.3)
      - not measured
      - not measured
-     - sixth pass, check-clock
+     - check-clock
    * - tile clock pins, earliest to latest (mean)
-     - 485.3 to 671.4 (574.1)
+     - 388.8 to 407.4 (398.7)
      - not measured
      - not measured
-     - sixth pass, check-clock
-   * - the tile's own insertion, mean over its 1,638 registers
-     - 301.8
-     - 215.7
-     - 167.8
+     - check-clock
+   * - the tile's own insertion, mean over its 1,639 registers
+     - 268.3
+     - 193.5
+     - 152.0
      - tile sign-off, ``clocks``
 
 Port budgets
@@ -248,66 +263,76 @@ Budgets.
      - minimum delay
      - worst setup slack, SS
      - worst hold slack, FF
+     - run
    * - `adc_` inputs
      - `clk`
      - 500 ps
      - 500 ps
      - 0 ps
-     - +147.8 ps (``adc_valid[5]``)
-     - +13.2 ps (``adc_data[131]``)
+     - +105.7 ps (``adc_data[129]``)
+     - +25.0 ps (``adc_data[152]``)
+     - top sign-off, ``slack``
    * - `tx_` inputs
      - `clk`
      - 680 ps
      - 680 ps
      - 0 ps
-     - +16.4 ps (``tx_valid[14]``)
-     - +18.7 ps (``tx_valid[15]``)
+     - +31.2 ps (``tx_valid[11]``)
+     - +30.6 ps (``tx_symbol[55]``)
+     - top sign-off, ``slack``
    * - `res_` outputs
      - `clk`
      - 560 ps
      - 560 ps
      - 0 ps
-     - +151.3 ps (``res_data[97]``)
-     - +16.2 ps (``res_data[132]``)
+     - +157.4 ps (``res_data[49]``)
+     - +34.7 ps (``res_valid[12]``)
+     - top sign-off, ``slack``
    * - `rst_n`
      - `clk`
      - 625 ps
      - 2.5 ns
      - 0 ps
-     - +42.3 ps
-     - +86.2 ps
+     - +208.4 ps
+     - +45.0 ps
+     - top sign-off, ``slack``
    * - `ring_in_` inputs, `ring_rst_n`
      - `ring_clk`
      - 5 ns
      - 2.5 ns
      - 0 ps
-     - +4,380.7 ps (``ring_rst_n``)
-     - +27.6 ps (``ring_in_data[0]``)
+     - +4,409.3 ps (``ring_rst_n``)
+     - +28.5 ps (``ring_in_data[0]``)
+     - top sign-off, ``slack``
    * - `ring_out_` outputs
      - `ring_clk`
      - 5 ns
      - 2.5 ns
      - 0 ps
-     - +4,798.4 ps (``ring_out_data[29]``)
-     - +53.0 ps (``ring_out_data[22]``)
+     - +4,800.4 ps (``ring_out_data[17]``)
+     - +52.5 ps (``ring_out_data[20]``)
+     - top sign-off, ``slack``
    * - `scan_in`, `scan_out`
      - `clk`, chain 9 on `ring_clk`
      - 500 ps
      - 2 ns
      - 0 ps
-     - +174.1 ps (``scan_out[4]``)
-     - +20.2 ps (``scan_in[8]``)
+     - +250.7 ps (``scan_out[1]``)
+     - +34.1 ps (``scan_out[8]``)
+     - top sign-off, ``slack``
 
-Slack is from the sixth pass sign-off, func mode. `scan_en` is held at 0 in
-func and at 1 in shift by case analysis, so it is not timed, and it must be
-static within a mode.
+Slack is in func mode. Each figure is the worst endpoint whose worst path
+starts or ends at a port of the group. `scan_en` is held at 0 in func and
+at 1 in shift by case analysis, so it is not timed, and it must be static
+within a mode.
 
 The budgets hold only against the top's own mean. Flat timing of both
-levels counts them from the mean over all 28,252 registers, tiles included,
-which is 48.3 ps (SS) and 25.2 ps (FF) earlier. Against that reference, hold
-misses by 18.5 ps at SS on 9 input-port endpoints (``adc_data[138]`` to
-``pair_tile[13].tile_adc_data[8]_reg/D``) and by 11.5 ps at FF on 69 (flat
-timing, sixth pass).
+levels counts them from the mean over all 28,268 `clk` registers, the
+tiles' included, which is 76.4 ps (SS) and 38.3 ps (FF) earlier. Against
+that reference, hold misses by 16.3 ps at SS on 18 input-port endpoints
+(``adc_data[132]`` to ``pair_tile[13].tile_adc_data[2]_reg/D``) and by
+11.5 ps at FF on 121 (``adc_data[152]`` to
+``pair_tile[15].tile_adc_data[2]_reg/D``), in flat timing's func sessions.
 
 Inside the block each tile port gets half the period, 625 ps, on either side
 of the tile pin, counted from the tile's own mean arrival, with the same
@@ -344,12 +369,12 @@ ideal supply, so any drop ahead of the bumps comes on top of these figures.
      - run
    * - ec_tile
      - 0.5%
-     - 0.11% (0.78 mV, `VDD`)
+     - 0.13% (0.89 mV, `VSS`), 0.10% (0.73 mV, `VDD`)
      - tile sign-off, ``ir``
    * - attic_ec
      - 2.5%
-     - 1.11% (7.74 mV, `VSS`), 1.09% (7.60 mV, `VDD`)
-     - sixth pass sign-off, ``ir``
+     - 1.16% (8.09 mV, `VSS`), 1.14% (7.94 mV, `VDD`)
+     - top sign-off, ``ir``
 
 Monitor keep-out
 ----------------
@@ -357,11 +382,11 @@ Monitor keep-out
 The keep-out for the PHY's process and thermal monitor lies at (4.79,
 16.80) to (39.79, 51.80) um. It holds no cell of the block and no wire of
 the block on M1 to M5, and no row or well tap reaches into it. Top signals
-may cross it on M6 and M7, and the supply straps of M6 to M9 cross it. On
-the sixth pass no signal wire crosses it. The block reserves no entry on M1
-to M5 for the monitor's own connections. The floorplan check (check-layout,
-sixth pass) confirms the blockage, the empty area and the absence of M1 to
-M5 wires.
+may cross it on M6 and M7, and the supply straps of M6 to M9 cross it. In
+the top's final DEF no signal wire crosses it on any layer. The block
+reserves no entry on M1 to M5 for the monitor's own connections. The
+floorplan check (check-layout) confirms the blockage, the empty area and
+the absence of M1 to M5 wires.
 
 Resets
 ------
@@ -375,8 +400,8 @@ as each meets its own minimum. A tile enters and leaves reset three `clk`
 cycles after the pin. After `rst_n` every port is idle until a MODE write
 wakes it, so `res_valid` is 0.
 
-The four-state reset run (``make reset-x``) passed in the one-command
-rebuild at 1441805.
+The four-state reset run (``make reset-x``) runs on the RTL in CI and
+passes in all three orders (both together, ring first, `clk` first).
 
 Scan
 ----
@@ -393,36 +418,43 @@ gate directly, so gated flops shift.
      - clock
      - content
      - length (flops)
+     - run
    * - c = 0 to 3
      - `clk`
      - chain c of tiles 0 to 7, in order
-     - 3,272 (chains 0, 2), 3,280 (chains 1, 3)
+     - 3,272 (chain 0), 3,280 (chains 1 to 3)
+     - scan shift
    * - c = 4 to 7
      - `clk`
      - chain c - 4 of tiles 8 to 15, in order
-     - 3,272 (chains 4, 6), 3,280 (chains 5, 7)
+     - 3,272 (chain 4), 3,280 (chains 5 to 7)
+     - scan shift
    * - 8
      - `clk`
      - the top's own `clk` registers
      - 2,044
+     - scan shift
    * - 9
      - `ring_clk`
      - the top's `ring_clk` registers
      - 333
+     - scan shift
 
 Chain c enters at ``scan_in[c]`` and leaves at ``scan_out[c]``. The chains
-hold all 28,585 flops. No chain mixes clocks or ends on a synchronizer's
-first stage. The scan shift simulation through every chain of the sixth
-pass passed (``scan shift attic_ec: 11 passed, 0 failed``).
+hold all 28,601 flops. No chain mixes clocks or ends on a synchronizer's
+first stage. The scan shift simulation on the routed netlists of both
+levels shifts through every chain and passes (``scan shift attic_ec: 11
+passed, 0 failed``).
 
 Power
 -----
 
 Power is measured on the routed netlists of both levels, with their
-extracted parasitics and the activity of gate-level runs of the three
-activity modes: ``workload`` (all sixteen pairs at full rate), ``partial``
-(port 0 at full rate, ports 1 to 3 idle) and ``idle`` (every port in
-low-power idle).
+extracted parasitics and the activity of gate-level runs of four modes:
+``workload`` (all sixteen pairs at full rate), ``partial`` (port 0 at full
+rate, ports 1 to 3 idle), ``idle`` (every port in low-power idle) and
+``shift`` (`scan_en` high, both clocks at 5 ns, random data through every
+chain).
 
 .. list-table::
    :header-rows: 1
@@ -433,60 +465,86 @@ low-power idle).
      - top's own cells (mW)
      - total (mW)
      - of workload
+     - run
    * - workload
      - SS
-     - 105.12
-     - 6.49
-     - 111.61
+     - 111.46
+     - 5.87
+     - 117.33
      - 100%
+     - power check
    * - partial
      - SS
-     - 30.43
-     - 4.95
-     - 35.37
-     - 31.7%
+     - 31.23
+     - 4.09
+     - 35.31
+     - 30.1%
+     - power check
    * - idle
      - SS
-     - 5.39
-     - 4.46
-     - 9.85
-     - 8.8%
+     - 4.58
+     - 3.56
+     - 8.14
+     - 6.9%
+     - power check
+   * - shift
+     - SS
+     - 25.41
+     - 2.67
+     - 28.08
+     - 23.9%
+     - power check
    * - workload
      - TT
-     - 129.67
-     - 7.73
-     - 137.39
+     - 138.53
+     - 6.99
+     - 145.51
      - 100%
+     - power check
    * - partial
      - TT
-     - 35.19
-     - 5.81
-     - 41.00
-     - 29.8%
+     - 36.88
+     - 4.76
+     - 41.64
+     - 28.6%
+     - power check
    * - idle
      - TT
-     - 3.49
-     - 5.20
-     - 8.69
-     - 6.3%
+     - 3.07
+     - 4.11
+     - 7.18
+     - 4.9%
+     - power check
+   * - shift
+     - TT
+     - 30.13
+     - 3.11
+     - 33.23
+     - 22.8%
+     - power check
 
-Figures from ``make LEVEL=attic_ec power`` on the signed-off tile and the
-sixth pass. The limits are 15% for idle and 40% for partial, at SS. The
-activity comes from runs without cell delays, so glitch power is left out.
-Sign-off's own power check reads 138.51 mW for the workload at TT, where
-each tile counts at its own run's 8.26 mW rather than in place.
+The limits are 15% for idle and 40% for partial, at SS. The activity comes
+from runs without cell delays, so glitch power is left out. Sign-off's own
+power check reads 143.84 mW for the workload at TT, where each tile counts
+at its own run's 8.65 mW rather than in place.
+
+Sign-off judges static IR drop at the workload's power. Scan shift draws
+less than the workload at both levels, so its static drop is not judged on
+its own. The whole block draws 33.23 mW in shift against 145.51 mW in the
+workload at TT (22.8%), and 28.08 mW against 117.33 mW at SS (23.9%). The
+busiest tile draws 1.92 mW in shift against the busiest tile's 8.76 mW in
+the workload at TT (21.9%), and 1.62 mW against 7.05 mW at SS (22.9%).
 
 Sign-off coverage
 -----------------
 
-On the sixth pass both levels ended ``SIGNOFF PASS`` in their whole runs
-and under the release bars (``SIGNOFF PASS ec_tile: 28 passed``,
-``SIGNOFF PASS attic_ec: 30 passed``). On the eighth pass, on the current
-RTL, the tile ends ``SIGNOFF PASS ec_tile: 28 passed`` and the top
-``SIGNOFF FAIL attic_ec (not signed off): 29 passed; failed: clocks``. The
-top's ``clocks`` item, port register skew across the tile pins, flat
-timing, hold through the views and power in scan shift stand in
-``signoff/pending``, so the design is not signed off as a whole.
+Both levels end ``SIGNOFF PASS`` in their whole runs on the current layout
+(``SIGNOFF PASS ec_tile: 28 passed``, ``SIGNOFF PASS attic_ec: 30
+passed``). Three of the project's own checks fail on it: port register skew
+across the tile pins, flat timing at the input ports and hold through the
+views. These stand in ``signoff/pending``. Neither the release bars
+(``signoff run signoff/<level>.toml --release``) nor the one-command rebuild
+(``make signoff`` in a clean clone) has been run on this layout.
 
 .. list-table::
    :header-rows: 1
@@ -496,49 +554,63 @@ timing, hold through the views and power in scan shift stand in
      - what was left out
    * - timing
      - setup, hold and pulse width in func and shift at SS, TT and FF,
-       with extracted parasitics and 5% OCV
+       with extracted parasitics and 5% OCV. The top times the tiles
+       through their Liberty views.
      - Corner spread of the parasitics, since the kit has one set of
        extraction rules.
    * - DRC
      - the deck on 304 of the top's 1,517 windows and 36 of the tile's 64,
        the windows that sign-off draws without ``--seed``
      - The other windows. Markers in rules that stock blocks also break
-       (163,751 in 18 rules at the top, 14,851 in 12 in the tile) are not
+       (164,383 in 19 rules at the top, 14,856 in 12 in the tile) are not
        judged.
    * - LVS
      - the GDS's metal and vias traced to the cells' pins, opens and shorts
+       (22,014 nets at the top, 26,030 in the tile)
      - Device extraction, since the kit has no LVS deck. At the top the
        tiles are traced to their pins only.
    * - antenna
      - nothing
      - The whole check, since the kit has no antenna rules.
    * - IR drop
-     - static, with ideal supplies at the bump points
-     - Dynamic drop.
+     - static, with ideal supplies at the bump points (430 `VDD` and 425
+       `VSS` points at the top, the 25 M5 pin straps of each rail in the
+       tile), at the workload's power
+     - Dynamic drop. Drop in scan shift on its own, since shift draws less
+       than the workload.
    * - power
-     - the three modes on routed netlists and parasitics
+     - sign-off: the workload at TT, each tile at its own run's figure.
+       Power check: the four modes at SS and TT on the routed netlists and
+       parasitics of both levels.
      - Glitch power, since the activity has zero delay.
    * - slew and capacitance
-     - each level against the cells' Liberty limits
-     - Fanout, which neither Liberty nor the SDC limits. Slew at the tile
-       pins in the top's run, since the tile's views give their pins no
-       limit.
+     - each level against the cells' Liberty limits, and at the top the
+       tile pins against the limits in the tile's views
+     - Fanout, which neither Liberty nor the SDC limits.
    * - hand-off views
-     - the tile's LEF and Liberty against its build (``rebuilt``, since
-       1441805)
-     - The top's views, which sign-off had not listed on the sixth pass.
+     - the LEF and Liberty of both levels against their builds
+       (``rebuilt``, 4 of 4 at each level). Check-views (own check) reads
+       pins, supply pins, obstructions and port slack through the views
+       against the routed levels at SS, TT and FF. They agree within
+       0.25 ps, except hold at the `res_` outputs.
+     - Hold at the `res_` outputs, which reads later through the views
+       than on the layouts, by up to 33.9 ps at SS, 23.1 ps at TT and
+       17.6 ps at FF on the top (``res_data[101]``, ``res_data[49]`` at FF)
+       and 37.6, 24.1 and 17.1 ps on the tile (``res_data[11]``). Check-views
+       fails on it.
    * - flat timing (own check)
-     - setup, hold and slew over both levels flat, at SS and FF. Setup
-       passes (+60.7 ps at SS).
-     - It fails on hold at the input ports (above), on two paths across the
-       tile pins at FF (-4.4 ps into tile 13's reset register, -2.4 ps into
-       ``res_data[106]_reg``) and on slew, with 631 pins inside the tiles
-       over 320 ps at SS (worst 1,059.8 ps). Each is a hold buffer behind a
-       tile input on the pole, configuration and scan nets.
+     - setup, hold and slew over both levels flat, in func and shift at SS
+       and FF. Setup passes (+77.7 ps in func at SS), no pin is over its
+       slew limit, and no path inside the tiles, between tiles or between
+       the levels misses.
+     - It fails on hold at the input ports in both modes, 18 endpoints at SS
+       and 121 at FF, because it counts the input budgets from the mean
+       over the top's and the tiles' registers (above).
    * - port register skew across the tile pins (own check)
      - the top's and the tiles' port registers together, at SS
-     - It fails at 133.6 ps from the mean of 918.0 ps against 62.5 ps. Each
-       level alone passes in sign-off (tile 35.3 ps, top 55.3 ps).
+     - It fails at 141.4 ps from the mean of 720.6 ps (684.6 to 862.1 ps
+       over 3,428 registers) against 62.5 ps. Each level alone passes in
+       sign-off (tile 29.6 ps, top 52.0 ps, at SS).
 
 Runs
 ----
@@ -551,33 +623,29 @@ Runs
      - commit
    * - tile sign-off
      - ``signoff run signoff/ec_tile.toml --record``
-     - 4228c3d, repeated on the rebuild from the RTL at f8eef25
-   * - sixth pass
-     - ``make LEVEL=attic_ec final`` (three ECO rounds)
-     - RTL 31f1f01, flow e8e5872
-   * - sixth pass sign-off
+     - 98c872f
+   * - top layout, eighth pass
+     - ``make LEVEL=attic_ec final``, with five ECO rounds on the routed
+       database (``ECO_ROUNDS = 5``)
+     - RTL fb10652, flow 8c878f1
+   * - top sign-off
      - ``signoff run signoff/attic_ec.toml --record -j 10``
-     - the sixth pass's layout, recorded at f50390d
-   * - release bars
-     - ``signoff run signoff/<level>.toml --release -j 5``
-     - layouts of 227e871, configuration of 1441805
+     - 1300e81
    * - check-clock, check-layout
      - ``make LEVEL=attic_ec check-targets``
-     - the sixth pass's layout, recorded at f50390d
-   * - power
+     - the current layout, at 1300e81
+   * - power check
      - ``make LEVEL=attic_ec power``
-     - the sixth pass's layout, recorded at 227e871
+     - the current layout, at 1300e81
    * - scan shift
      - ``make scan-shift-top``
-     - the sixth pass's layout, recorded at 227e871
+     - the current layout, at 1300e81
    * - flat timing
      - ``make LEVEL=attic_ec flat-timing``
-     - hold at 227e871, slew at c58dd8d
-   * - one-command rebuild
-     - ``make signoff`` in a clean clone
-     - 1441805
-
-The one-command rebuild at 1441805 rebuilt both layouts to GDS equal to the
-signed-off ones, and repeated the check-targets results, the power tables,
-the scan shift result and the flat timing hold figures (run record *Release
-runs*). The slew measure of flat timing was added later, at c58dd8d.
+     - the current layout, at 1300e81
+   * - check-views
+     - ``make LEVEL=<level> check-views``
+     - the current top at 1300e81, the current tile at 7d498d2
+   * - four-state reset run
+     - ``make reset-x`` in ``make ci``
+     - RTL fb10652, at 7d498d2
