@@ -268,9 +268,10 @@ replacement at 60% utilization:
    S = sqrt(cell area / 0.60)
 
 which was planned at about 68 um for 24,000 cells. At TAPS = 16 the placed
-tile holds 3,406 um2 of cells with its scan flops, so its core side is
-75.6 um and its die 77.76 um with a 1.08 um margin, on the row and track
-grid. Pins sit
+tile holds 3,374.7 um2 of cells with its scan flops, which gives a core
+side of 75.06 um. The side is held at 75.6 um (``CORE_SIDE_UM``), where
+the top's array and the tile's pins stand, so the die is 77.76 um with a
+1.08 um margin, on the row and track grid. Pins sit
 on the sides of the data flow: ``adc_`` south, ``tx_`` north, ``res_`` east,
 and ``ctl_``, ``cfg_``, ``sts_``, ``pole_``, ``scan_``, `clk` and `rst_n`
 west, facing the top's logic strip. The tile routes on M1 to M5, with M1 and
@@ -357,9 +358,12 @@ columns 1 and 2 to the root. The tree builder runs on the register tree
 before the tile pins join, so it never clusters them with clock gates or
 balances them against the registers.
 
-A tile's port registers arrive 299.1 to 359.3 ps after its clock pin at SS
-(347.9 ps on average), so the trunk runs that much ahead of the top's
-registers. The flow measures the tile pins' mean arrival and the top
+A tile's port registers arrive 295.8 to 320.1 ps after its clock pin at SS
+(304.1 ps on average, ``make LEVEL=ec_tile check-clock`` on the eighth
+pass), so the trunk runs about that much ahead of the top's registers. The
+offset of 340 ps was set on an earlier tile, whose port registers averaged
+347.9 ps, and was kept, since the top's port skew steps and ECO rounds
+bring its port registers within sign-off's limit with it. The flow measures the tile pins' mean arrival and the top
 registers' mean on the placement estimate, and puts delay buffers at the
 port ahead of whichever side is early until their difference is within
 13 ps of 340 ps. It does so once the trunk stands and again after the port
