@@ -322,7 +322,8 @@ Budgets.
      - top sign-off, ``slack``
 
 Slack is in func mode. Each figure is the worst endpoint whose worst path
-starts or ends at a port of the group. `scan_en` is held at 0 in func and
+starts or ends at a port of the group, so a port path behind a worse
+internal path at the same endpoint is not counted. `scan_en` is held at 0 in func and
 at 1 in shift by case analysis, so it is not timed, and it must be static
 within a mode.
 
@@ -383,7 +384,8 @@ The keep-out for the PHY's process and thermal monitor lies at (4.79,
 16.80) to (39.79, 51.80) um. It holds no cell of the block and no wire of
 the block on M1 to M5, and no row or well tap reaches into it. Top signals
 may cross it on M6 and M7, and the supply straps of M6 to M9 cross it. In
-the top's final DEF no signal wire crosses it on any layer. The block
+the top's final DEF of the eighth pass no signal wire crosses it on any
+layer, by a one-off read of the DEF that no check repeats. The block
 reserves no entry on M1 to M5 for the monitor's own connections. The
 floorplan check (check-layout) confirms the blockage, the empty area and
 the absence of M1 to M5 wires.
