@@ -129,7 +129,8 @@ lane ends. On a clean clone it took 931 s at 44ee9dd and 1,020 s at
 0eb4dd2, and 1,359 s at fdaa646 and 1,287 s at b39e7c8 while a 12- or
 14-thread detailed route shared the machine, against 1,594 s with the same
 steps in sequence. At 7d498d2 it passed in 2,584 s at the lowest priority
-beside a 14-thread ECO route and a whole sign-off run. The top's
+beside a 14-thread ECO route and a whole sign-off run, and at 8805d85 in
+938 s on an otherwise idle machine. The top's
 mutants set that time (`runs/content_rebuild.rst`).
 
 | lane | steps |
