@@ -4,8 +4,8 @@
 # parasitics. The edits come first so that the round's hold repair sees
 # the clock arrivals that they give. The nets that they change lose their
 # wires and are routed globally here; the round's detailed route takes
-# them with its own. ECO_IN names the round before (9_eco3), ECO_OUT this
-# session's database (9_eco4_pre).
+# them with its own. ECO_IN names the round before, ECO_OUT this session's
+# database.
 set eco_in $::env(ECO_IN)
 set eco_out $::env(ECO_OUT)
 set ::clock_tree_built 1
@@ -41,8 +41,7 @@ proc eco_xy {iterm} {
   }
   return [list $x $y]
 }
-# Clock network walks, for the late port registers and the late gates
-# below.
+# clock network walks
 # the driver instance of a net, or ""
 proc eco_driver {net} {
   foreach iterm [$net getITerms] {
@@ -86,8 +85,7 @@ source flow/scripts/port_skew.tcl
 
 global_route -start_incremental
 
-# Port registers by their clock gate, and the mean arrival, for the gate
-# steps (1 and 3).
+# port registers by clock gate, and the mean arrival
 set sum 0.0
 set count 0
 foreach inst $::port_skew_sinks {
@@ -122,24 +120,16 @@ foreach inst $port_skew_flops {
   }
 }
 
-# 1. Late clock gates. The third round moved late port registers onto
-# their clock gate's own output net (predicted 43 ps after the mean), and
-# its clock pin slew step then gave each such net a buffer, which took
-# them back: after the third round the res_data registers of tiles 9 to 11
-# were still 89.2 ps after the mean at SS in sign-off, against 62.5. All
-# the registers behind those three gates are late, and the moves stay
-# inside a gate's branch. Above the gates lies a delay buffer that a
-# global-route port skew round put in while the gates' registers were
-# early (grt_skew_buffer_313220, 64.4 ps from its input to its load's on
-# the extracted wires). Where ECO_PORT_GATE_LATE_PS is set, each clock
-# gate whose port registers all arrive later than the mean by more than
-# that has the port skew delay buffers above it (named *_skew_buffer_*,
-# up through buffers only) taken out, nearest the gate first, while that
-# brings the worst port register below the buffer nearer the mean by more
-# than 5 ps. The buffer's loads move to its input net; the predicted shift
-# is the input's arrival plus PORT_SKEW_WIRE_PS_PER_UM over the distance
-# from the buffer to each load, less the load's arrival now. No buffer is
-# added, so the clock slew at the registers stays as it was.
+# 1. Late clock gates. Moving single late registers onto their gate's
+# output net overloads it, and the buffer that the slew then needs takes
+# them back. Where ECO_PORT_GATE_LATE_PS is set, a clock gate whose port
+# registers all arrive later than the mean by more than that has the port
+# skew delay buffers above it (*_skew_buffer_*, up through buffers only)
+# taken out, nearest the gate first, while that brings the worst port
+# register below nearer the mean by more than 5 ps. The buffer's loads
+# move to its input net. The predicted shift is the input's arrival plus
+# PORT_SKEW_WIRE_PS_PER_UM over the distance from the buffer to each load,
+# less the load's arrival now.
 set gate_late [eco_setting ECO_PORT_GATE_LATE_PS 0]
 set eco_gate_bypasses 0
 if {$gate_late > 0} {
@@ -227,19 +217,13 @@ if {$gate_late > 0} {
   puts "eco: [llength $late_gates] late clock gates, $eco_gate_bypasses port skew buffers taken out above them"
 }
 
-# 2. Clock pin slew by a second driver. After the third round, 11
-# register clock pins on one leaf net of tile 4's port clock gate
-# (clknet_1_0__leaf_pair_tile[4].u_port_registers.res_clk, a BUFx12 with
-# 14 registers) read up to 67.4 ps of slew at TT in sign-off, against 60,
-# and 67.2 ps at SS on the rounds' own extraction, under the pin slew
-# step's 70. A buffer in series (eco.tcl) would make those port registers late
-# by its delay. Where ECO_CLOCK_PIN_SPLIT_PS is set, each clock net driven
-# by a buffer, with at least four registers and a register clock pin over
-# that slew at a loaded corner, gets a second buffer of the driver's
-# master on the driver's input net: the registers are split in two
-# halves along the wider side of their spread, and the half further from
-# the driver moves to the new buffer, placed at that half's mean place.
-# Each half then has one stage, as before, and half the load.
+# 2. Clock pin slew. A buffer in series would make the port registers on
+# a slow net late by its delay. Where ECO_CLOCK_PIN_SPLIT_PS is set, a
+# clock net driven by a buffer, with at least four registers and a
+# register clock pin over that slew, gets a second buffer of the driver's
+# master on the driver's input net. The registers are split in two halves
+# along the wider side of their spread, and the half further from the
+# driver moves to the new buffer, placed at that half's mean place.
 set split_slew [eco_setting ECO_CLOCK_PIN_SPLIT_PS 0]
 set eco_split_buffers 0
 # the mean place of a list of {iterm x y}
@@ -340,16 +324,11 @@ if {$split_slew > 0} {
   puts "eco: $eco_split_buffers clock nets split for clock pins over $split_slew ps of slew"
 }
 
-# 3. Early clock gates. After the fourth round the ten adc_data registers
-# behind tile 15's port clock gate (pair_tile[15].u_port_registers
-# .adc_gate.icg) were 64.2 ps before the mean at SS in sign-off, against
-# 62.5, and 68.3 to 68.7 ps before it on the round's own extraction. Where
-# ECO_PORT_GATE_EARLY_PS is set, each clock gate whose port registers all
-# arrive earlier than the mean by more than that gets a clock buffer
-# (PORT_SKEW_BUFFER) ahead of its clock pin, beside the gate, counted as
-# PORT_SKEW_TAP_PS, where that brings the worst of them nearer the mean by
-# more than 5 ps. The gate's registers keep their tree, so their clock
-# slew stays as it was.
+# 3. Early clock gates. Where ECO_PORT_GATE_EARLY_PS is set, a clock gate
+# whose port registers all arrive earlier than the mean by more than that
+# gets a clock buffer (PORT_SKEW_BUFFER) beside it, ahead of its clock
+# pin, counted as PORT_SKEW_TAP_PS, where that brings the worst of them
+# nearer the mean by more than 5 ps. The gate's tree stays as it is.
 set gate_early [eco_setting ECO_PORT_GATE_EARLY_PS 0]
 set eco_gate_buffers 0
 if {$gate_early > 0} {
