@@ -34,6 +34,13 @@ export FLOP_LIB := $(KIT)/asap7sc7p5t_SEQ_$(FLOP_VT)_SS_nldm_220123.lib
 export LIBS_SS := $(call kit_libs,$(REPAIR_VT),SS) $(MACRO_LIBS_SS)
 export LIBS_FF := $(call kit_libs,$(REPAIR_VT),FF) $(MACRO_LIBS_FF)
 export LIBS_TT := $(call kit_libs,$(REPAIR_VT),TT) $(MACRO_LIBS_TT)
+# The hand-off views of a level are its timing models with the early
+# clock-to-output arcs added (early_arcs.tcl). The top's stages from its
+# sixth ECO round on read the tile's hand-off views (MACRO_VIEW_LIBS_*),
+# and the earlier ones the timing models that they were built with.
+VIEW_LIBS_SS := $(call kit_libs,$(REPAIR_VT),SS) $(MACRO_VIEW_LIBS_SS)
+VIEW_LIBS_FF := $(call kit_libs,$(REPAIR_VT),FF) $(MACRO_VIEW_LIBS_FF)
+VIEW_LIBS_TT := $(call kit_libs,$(REPAIR_VT),TT) $(MACRO_VIEW_LIBS_TT)
 export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export CELL_LEFS := $(call kit_lefs,$(REPAIR_VT))
 export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
@@ -99,9 +106,10 @@ $(B)/1_synth.v: $(call inputs,$(RECORDS)/1_synth,$(RTL) flow/scripts/synth.tcl $
 
 # stages
 # Each stage reads the checkpoint of the one before and writes its own.
-# 1: stage, 2: checkpoint before, 3: script, 4: more inputs, 5: settings
+# 1: stage, 2: checkpoint before, 3: script, 4: more inputs, 5: settings,
+# 6: VIEW_ where the stage reads the hand-off views
 define stage
-$(B)/$(1).odb: $(call inputs,$(RECORDS)/$(1),$(2) flow/scripts/$(3).tcl flow/scripts/open.tcl $(4) $(SDC) $(LIBS_SS),$(5)) | $(B)/logs $(B)/reports
+$(B)/$(1).odb: $(call inputs,$(RECORDS)/$(1),$(2) flow/scripts/$(3).tcl flow/scripts/open.tcl $(4) $(SDC) $($(6)LIBS_SS),$(5)) | $(B)/logs $(B)/reports
 	$$(OPENROAD) flow/scripts/$(3).tcl > $(B)/logs/$(1).log 2>&1 || { tail -20 $(B)/logs/$(1).log; exit 1; }
 	$$(RUN_PORT_HOLD)
 endef
@@ -136,21 +144,22 @@ $(B)/9_route.spef: $(call inputs,$(RECORDS)/9_route_extract,$(B)/9_route.odb flo
 # ECO_ROUTE_UNROUTE are treated so from the start. ECO_ROUNDS = 2 runs a
 # second round on the first one's routed and extracted database, with the
 # level's ECO2_ENV settings, and ECO_ROUNDS = 3 a third on the second's,
-# with ECO3_ENV, and so on to ECO_ROUNDS = 5 with ECO5_ENV. ECO_ROUNDS = 0
+# with ECO3_ENV, and so on to ECO_ROUNDS = 6 with ECO6_ENV. ECO_ROUNDS = 0
 # takes the routed database to the final stage as it is.
 ECO_ROUTE_RETRIES ?= 3
 # The ECO rounds' detailed routes run at ECO_ROUTE_THREADS (the level's
 # setting, else THREADS); a route repeats exactly only at the same count.
 ECO_ROUTE_THREADS ?= $(THREADS)
 ECO_ROUNDS ?= 1
-ECO_LAST := $(if $(filter 0,$(ECO_ROUNDS)),9_route,$(if $(filter 5,$(ECO_ROUNDS)),9_eco5,$(if $(filter 4,$(ECO_ROUNDS)),9_eco4,$(if $(filter 3,$(ECO_ROUNDS)),9_eco3,$(if $(filter 2,$(ECO_ROUNDS)),9_eco2,9_eco)))))
+ECO_LAST := $(if $(filter 0,$(ECO_ROUNDS)),9_route,$(if $(filter 6,$(ECO_ROUNDS)),9_eco6,$(if $(filter 5,$(ECO_ROUNDS)),9_eco5,$(if $(filter 4,$(ECO_ROUNDS)),9_eco4,$(if $(filter 3,$(ECO_ROUNDS)),9_eco3,$(if $(filter 2,$(ECO_ROUNDS)),9_eco2,9_eco))))))
 # 1: round, 2: database it starts from, 3: settings of the round, 4: a
-# script that the round runs after eco.tcl, in a session of its own
+# script that the round runs after eco.tcl, in a session of its own, 5:
+# VIEW_ where the round reads the hand-off views
 define eco_round
-$(B)/$(1)_place.odb: $(call inputs,$(RECORDS)/$(1)_place,$(B)/$(2).odb $(B)/$(2).spef flow/scripts/eco.tcl flow/scripts/open.tcl $(LIBS_FF) $(SDC) $(LIBS_SS)$(if $(4), $(4)),ECO_IN=$(2) ECO_OUT=$(1) $(3)) | $(B)/logs $(B)/reports
+$(B)/$(1)_place.odb: $(call inputs,$(RECORDS)/$(1)_place,$(B)/$(2).odb $(B)/$(2).spef flow/scripts/eco.tcl flow/scripts/open.tcl $($(5)LIBS_FF) $(SDC) $($(5)LIBS_SS)$(if $(4), $(4)),ECO_IN=$(2) ECO_OUT=$(1) $(3)) | $(B)/logs $(B)/reports
 	env ECO_IN=$(2) ECO_OUT=$(1) $(3) $(OPENROAD) flow/scripts/eco.tcl > $(B)/logs/$(1)_place.log 2>&1 || { tail -20 $(B)/logs/$(1)_place.log; exit 1; }
 	$(if $(4),env ECO_OUT=$(1) $(OPENROAD) $(4) > $(B)/logs/$(1)_unrouted.log 2>&1 || { tail -20 $(B)/logs/$(1)_unrouted.log; exit 1; })
-$(B)/$(1).odb: $(call inputs,$(RECORDS)/$(1)_route,$(B)/$(1)_place.odb flow/scripts/eco_route.tcl $(SDC) $(LIBS_SS),ECO_OUT=$(1) THREADS=$(ECO_ROUTE_THREADS) ECO_ROUTE_RETRIES=$(ECO_ROUTE_RETRIES) ECO_ROUTE_UNROUTE $(ECO_ROUTE_UNROUTE))
+$(B)/$(1).odb: $(call inputs,$(RECORDS)/$(1)_route,$(B)/$(1)_place.odb flow/scripts/eco_route.tcl $(SDC) $($(5)LIBS_SS),ECO_OUT=$(1) THREADS=$(ECO_ROUTE_THREADS) ECO_ROUTE_RETRIES=$(ECO_ROUTE_RETRIES) ECO_ROUTE_UNROUTE $(ECO_ROUTE_UNROUTE))
 	rm -f $(B)/$(1)_retry.txt
 	for pin in $$(ECO_ROUTE_UNROUTE); do echo "$$$$pin" >> $(B)/$(1)_retry.txt; done
 	n=0; while :; do \
@@ -171,14 +180,15 @@ $(B)/9_eco2.spef: $(call inputs,$(RECORDS)/9_eco2_extract,$(B)/9_eco2.odb flow/s
 $(eval $(call eco_round,9_eco3,9_eco2,$(ECO3_ENV),flow/scripts/eco_remake.tcl))
 $(B)/9_eco3.spef: $(call inputs,$(RECORDS)/9_eco3_extract,$(B)/9_eco3.odb flow/scripts/extract.tcl $(SDC) $(LIBS_SS),EXTRACT_STAGE=9_eco3)
 	EXTRACT_STAGE=9_eco3 $(OPENROAD) flow/scripts/extract.tcl > $(B)/logs/9_eco3_extract.log 2>&1 || { tail -20 $(B)/logs/9_eco3_extract.log; exit 1; }
-# The fourth and fifth rounds start with a clock session (eco_clock.tcl)
-# on the round before's extracted database. Their repair then reads the
-# round before's parasitics, which lack only the nets that the clock
-# session changed.
-# 1: round, 2: round before, 3: the round's settings
+# The fourth to sixth rounds start with a clock session (eco_clock.tcl,
+# and eco_clock_lift.tcl in the sixth) on the round before's extracted
+# database. Their repair then reads the round before's parasitics, which
+# lack only the nets that the clock session changed.
+# 1: round, 2: round before, 3: the round's settings, 4: the session's
+# script, 5: VIEW_ where the session reads the hand-off views
 define eco_clock_session
-$(B)/$(1)_pre.odb: $(call inputs,$(RECORDS)/$(1)_pre,$(B)/$(2).odb $(B)/$(2).spef flow/scripts/eco_clock.tcl flow/scripts/open.tcl $(SDC) $(LIBS_SS),ECO_IN=$(2) ECO_OUT=$(1)_pre $(3)) | $(B)/logs $(B)/reports
-	env ECO_IN=$(2) ECO_OUT=$(1)_pre $(3) $(OPENROAD) flow/scripts/eco_clock.tcl > $(B)/logs/$(1)_pre.log 2>&1 || { tail -20 $(B)/logs/$(1)_pre.log; exit 1; }
+$(B)/$(1)_pre.odb: $(call inputs,$(RECORDS)/$(1)_pre,$(B)/$(2).odb $(B)/$(2).spef $(or $(4),flow/scripts/eco_clock.tcl) flow/scripts/open.tcl $(SDC) $($(5)LIBS_SS),ECO_IN=$(2) ECO_OUT=$(1)_pre $(3)) | $(B)/logs $(B)/reports
+	env ECO_IN=$(2) ECO_OUT=$(1)_pre $(3) $(OPENROAD) $(or $(4),flow/scripts/eco_clock.tcl) > $(B)/logs/$(1)_pre.log 2>&1 || { tail -20 $(B)/logs/$(1)_pre.log; exit 1; }
 $(B)/$(1)_pre.spef: $(B)/$(2).spef
 	cp $$< $$@
 endef
@@ -188,8 +198,18 @@ $(B)/9_eco4.spef: $(call inputs,$(RECORDS)/9_eco4_extract,$(B)/9_eco4.odb flow/s
 	EXTRACT_STAGE=9_eco4 $(OPENROAD) flow/scripts/extract.tcl > $(B)/logs/9_eco4_extract.log 2>&1 || { tail -20 $(B)/logs/9_eco4_extract.log; exit 1; }
 $(eval $(call eco_clock_session,9_eco5,9_eco4,$(ECO5_ENV)))
 $(eval $(call eco_round,9_eco5,9_eco5_pre,$(ECO5_ENV),flow/scripts/eco_remake.tcl))
-$(eval $(call stage,10_final,$(B)/$(ECO_LAST).odb,final,$(LIBS_FF),FINAL_INPUT=$(ECO_LAST)))
+$(B)/9_eco5.spef: $(call inputs,$(RECORDS)/9_eco5_extract,$(B)/9_eco5.odb flow/scripts/extract.tcl $(SDC) $(LIBS_SS),EXTRACT_STAGE=9_eco5)
+	EXTRACT_STAGE=9_eco5 $(OPENROAD) flow/scripts/extract.tcl > $(B)/logs/9_eco5_extract.log 2>&1 || { tail -20 $(B)/logs/9_eco5_extract.log; exit 1; }
+$(eval $(call eco_clock_session,9_eco6,9_eco5,$(ECO6_ENV),flow/scripts/eco_clock_lift.tcl,VIEW_))
+$(eval $(call eco_round,9_eco6,9_eco6_pre,$(ECO6_ENV),flow/scripts/eco_remake.tcl,VIEW_))
+$(B)/9_eco6_pre.odb $(B)/9_eco6_place.odb $(B)/9_eco6.odb: private export LIBS_SS = $(VIEW_LIBS_SS)
+$(B)/9_eco6_pre.odb $(B)/9_eco6_place.odb $(B)/9_eco6.odb: private export LIBS_FF = $(VIEW_LIBS_FF)
+$(B)/9_eco6_pre.odb $(B)/9_eco6_place.odb $(B)/9_eco6.odb: private export LIBS_TT = $(VIEW_LIBS_TT)
+$(eval $(call stage,10_final,$(B)/$(ECO_LAST).odb,final,$(VIEW_LIBS_FF),FINAL_INPUT=$(ECO_LAST),VIEW_))
 $(B)/10_final.odb: export FINAL_INPUT = $(ECO_LAST)
+$(B)/10_final.odb: private export LIBS_SS = $(VIEW_LIBS_SS)
+$(B)/10_final.odb: private export LIBS_FF = $(VIEW_LIBS_FF)
+$(B)/10_final.odb: private export LIBS_TT = $(VIEW_LIBS_TT)
 
 floorplan: $(B)/2_floorplan.odb
 pdn: $(B)/3_pdn.odb
@@ -215,13 +235,26 @@ $(B)/10_final.gds: $(call inputs,$(RECORDS)/10_gds,$(B)/10_final.odb $(B)/klayou
 	  -r $(FLOW_HOME)/util/def2stream.py > $(B)/logs/10_gds.log 2>&1 || { tail -20 $(B)/logs/10_gds.log; exit 1; }
 
 # views of the routed block for the level above
-abstract: $(B)/$(DESIGN).lef $(B)/$(DESIGN)_ss.lib $(B)/$(DESIGN)_ff.lib $(B)/$(DESIGN)_tt.lib
+abstract: $(B)/$(DESIGN).lef $(foreach corner,ss ff tt,$(B)/views/$(DESIGN)_$(corner).lib)
 $(B)/$(DESIGN).lef: $(call inputs,$(RECORDS)/abstract_lef,$(B)/10_final.odb flow/scripts/abstract_lef.tcl)
 	$(OPENROAD) flow/scripts/abstract_lef.tcl > $(B)/logs/abstract_lef.log 2>&1 || { tail -20 $(B)/logs/abstract_lef.log; exit 1; }
 # The corners share one record, since only CORNER, which names the file,
 # differs between them.
-$(B)/$(DESIGN)_%.lib: $(call inputs,$(RECORDS)/timing_model,$(B)/10_final.odb flow/scripts/timing_model.tcl flow/scripts/open.tcl $(SDC) $(LIBS_SS) $(LIBS_FF) $(LIBS_TT))
+$(B)/$(DESIGN)_%.lib: $(call inputs,$(RECORDS)/timing_model,$(B)/10_final.odb flow/scripts/timing_model.tcl flow/scripts/open.tcl $(SDC) $(VIEW_LIBS_SS) $(VIEW_LIBS_FF) $(VIEW_LIBS_TT))
 	CORNER=$* $(OPENROAD) flow/scripts/timing_model.tcl > $(B)/logs/timing_model_$*.log 2>&1 || { tail -20 $(B)/logs/timing_model_$*.log; exit 1; }
+$(B)/$(DESIGN)_%.lib $(B)/views/$(DESIGN)_%.lib $(B)/$(DESIGN)_%.sdc: private export LIBS_SS = $(VIEW_LIBS_SS)
+$(B)/$(DESIGN)_%.lib $(B)/views/$(DESIGN)_%.lib $(B)/$(DESIGN)_%.sdc: private export LIBS_FF = $(VIEW_LIBS_FF)
+$(B)/$(DESIGN)_%.lib $(B)/views/$(DESIGN)_%.lib $(B)/$(DESIGN)_%.sdc: private export LIBS_TT = $(VIEW_LIBS_TT)
+# The hand-off view of a corner is its timing model with the early
+# clock-to-output arcs, measured on the routed level.
+define early_arcs
+$(B)/views/$(DESIGN)_$(1).lib: $(call inputs,$(RECORDS)/early_arcs_$(1),$(B)/$(DESIGN)_$(1).lib $(B)/10_final.odb $(B)/$(DESIGN).spef flow/scripts/early_arcs.tcl flow/scripts/open.tcl $(SDC) $(VIEW_LIBS_$(2)),CORNER=$(1))
+	mkdir -p $(B)/views
+	CORNER=$(1) EARLY_ARCS_LIB=$$@ $(OPENROAD) flow/scripts/early_arcs.tcl > $(B)/logs/early_arcs_$(1).log 2>&1 || { tail -20 $(B)/logs/early_arcs_$(1).log; exit 1; }
+endef
+$(eval $(call early_arcs,ss,SS))
+$(eval $(call early_arcs,ff,FF))
+$(eval $(call early_arcs,tt,TT))
 $(B)/$(DESIGN)_%.sdc: $(B)/10_final.odb flow/scripts/mode_sdc.tcl flow/scripts/open.tcl $(SDC) $(LIBS_SS)
 	SDC_MODE=$* MODE_SDC=$@ $(OPENROAD) flow/scripts/mode_sdc.tcl > $(B)/logs/mode_sdc_$*.log 2>&1 || { tail -20 $(B)/logs/mode_sdc_$*.log; exit 1; }
 # The final stage writes the netlists and parasitics beside its database.
@@ -241,6 +274,12 @@ HANDOFF_MODES := func shift
 HANDOFF_VIEWS := $(DESIGN).lef $(foreach corner,ss tt ff,$(DESIGN)_$(corner).lib)
 HANDOFF_FILES := $(HANDOFF_VIEWS) $(DESIGN).gds $(DESIGN).v $(DESIGN)_pg.v $(DESIGN).spef $(foreach mode,$(HANDOFF_MODES),$(DESIGN)_$(mode).sdc)
 handoff-set: $(addprefix $(HANDOFF_SET)/,$(HANDOFF_FILES)) $(addprefix views/$(DESIGN)/,$(HANDOFF_VIEWS))
+$(HANDOFF_SET)/%.lib: $(B)/views/%.lib
+	mkdir -p $(@D)
+	cp $< $@
+views/$(DESIGN)/%.lib: $(B)/views/%.lib
+	mkdir -p $(@D)
+	cp $< $@
 .SECONDARY: $(foreach mode,$(HANDOFF_MODES),$(B)/$(DESIGN)_$(mode).sdc)
 $(HANDOFF_SET)/$(DESIGN).gds: $(B)/10_final.gds
 	mkdir -p $(@D)
@@ -267,6 +306,8 @@ ifneq ($(LEVEL),ec_tile)
 build/ec_tile/ec_tile.lef: FORCE
 	$(UNSET_LEVEL) $(MAKE) LEVEL=ec_tile THREADS=$(TILE_THREADS) $@
 build/ec_tile/ec_tile_%.lib: FORCE
+	$(UNSET_LEVEL) $(MAKE) LEVEL=ec_tile THREADS=$(TILE_THREADS) $@
+build/ec_tile/views/ec_tile_%.lib: FORCE
 	$(UNSET_LEVEL) $(MAKE) LEVEL=ec_tile THREADS=$(TILE_THREADS) $@
 endif
 .PHONY: FORCE
@@ -373,3 +414,9 @@ include flow/checks/flat_timing.mk
 include flow/checks/scan_shift.mk
 include flow/checks/power.mk
 include flow/checks/views.mk
+
+# The checks of the routed level read the tile's hand-off views.
+ROUTED_CHECKS := check-cells check-layout check-clock check-clock-negative check-views check-views-negative
+$(ROUTED_CHECKS): private export LIBS_SS = $(VIEW_LIBS_SS)
+$(ROUTED_CHECKS): private export LIBS_FF = $(VIEW_LIBS_FF)
+$(ROUTED_CHECKS): private export LIBS_TT = $(VIEW_LIBS_TT)

@@ -23,7 +23,7 @@ vars = { SDC_MODE = "shift" }
 name = "ec_tile"
 lef = "build/ec_tile/ec_tile.lef"
 gds = "build/ec_tile/10_final.gds"
-lib = { slow = "build/ec_tile/ec_tile_ss.lib", typical = "build/ec_tile/ec_tile_tt.lib", fast = "build/ec_tile/ec_tile_ff.lib" }
+lib = { slow = "build/ec_tile/views/ec_tile_ss.lib", typical = "build/ec_tile/views/ec_tile_tt.lib", fast = "build/ec_tile/views/ec_tile_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -116,7 +116,7 @@ output_ns = [0.0, 2.0]
 # ones that this build wrote.
 [[rebuilt]]
 committed = "views/attic_ec/attic_ec_*.lib"
-built = "$top_build/attic_ec_*.lib"
+built = "$top_build/views/attic_ec_*.lib"
 
 [[rebuilt]]
 committed = "views/attic_ec/attic_ec.lef"

@@ -42,7 +42,7 @@ reason = "the tile's registers take cfg_wdata[15:0]; the two upper bits of the r
 # ones that this build wrote.
 [[rebuilt]]
 committed = "views/ec_tile/ec_tile_*.lib"
-built = "build/ec_tile/ec_tile_*.lib"
+built = "build/ec_tile/views/ec_tile_*.lib"
 
 [[rebuilt]]
 committed = "views/ec_tile/ec_tile.lef"

@@ -14,6 +14,9 @@ MACRO_LIBS_SS = build/ec_tile/ec_tile_ss.lib
 MACRO_LIBS_FF = build/ec_tile/ec_tile_ff.lib
 MACRO_LIBS_TT = build/ec_tile/ec_tile_tt.lib
 MACRO_VIEWS = $(MACRO_LEFS) $(MACRO_LIBS_SS) $(MACRO_LIBS_FF) $(MACRO_LIBS_TT)
+MACRO_VIEW_LIBS_SS = build/ec_tile/views/ec_tile_ss.lib
+MACRO_VIEW_LIBS_FF = build/ec_tile/views/ec_tile_ff.lib
+MACRO_VIEW_LIBS_TT = build/ec_tile/views/ec_tile_tt.lib
 
 # floorplan
 export FLOORPLAN_SCRIPT = floorplan_top
@@ -124,7 +127,7 @@ export ECO_HOLD_ALLOW_SETUP = 0
 export ECO_LOCK_UNCHANGED = 1
 export ECO_PAD_SITES = 1
 ECO_ROUTE_UNROUTE = u_hub.pole_table\[170\]_reg/D pole_load\[6\]_reg/SI
-ECO_ROUNDS = 5
+ECO_ROUNDS = 6
 # The ECO's detailed route runs at ECO_ROUTE_THREADS, the rest of the flow
 # at THREADS; a route repeats exactly only at the same count.
 ECO_ROUTE_THREADS = 14
@@ -143,6 +146,14 @@ ECO3_ENV = ECO_CLOCK_REACH_UM=0 SETUP_MARGIN_PS=15 ECO_HOLD_SETUP_MARGIN_PS=15 E
 # by ECO_PORT_GATE_EARLY_PS.
 ECO4_ENV = ECO_CLOCK_REACH_UM=0 SETUP_MARGIN_PS=15 ECO_HOLD_SETUP_MARGIN_PS=15 ECO_PORT_LATE_PS=0 ECO_PORT_GATE_LATE_PS=45 ECO_CLOCK_PIN_SLEW_PS=0 ECO_CLOCK_PIN_SPLIT_PS=60 ECO_DATA_SLEW_PS=300 HOLD_MARGIN_PS=25
 ECO5_ENV = ECO_CLOCK_REACH_UM=0 SETUP_MARGIN_PS=15 ECO_HOLD_SETUP_MARGIN_PS=15 ECO_PORT_LATE_PS=0 ECO_PORT_GATE_LATE_PS=0 ECO_PORT_GATE_EARLY_PS=60 ECO_CLOCK_PIN_SLEW_PS=0 ECO_CLOCK_PIN_SPLIT_PS=0 ECO_DATA_SLEW_PS=300 HOLD_MARGIN_PS=25
+# The sixth round reads the tile's hand-off views, with their early
+# clock-to-output arcs. Its clock session (eco_clock_lift.tcl) moves clock
+# gates whose port registers all arrive later than the mean by
+# ECO_PORT_GATE_LIFT_PS up the tree, up to ECO_PORT_GATE_LIFTS buffer levels.
+# The session also sets the tile clock offset again, at 304 ps, the tile's
+# own insertion to its port registers on its current layout (the tree stage
+# held 340, an earlier tile's).
+ECO6_ENV = ECO_TILE_CLOCK_OFFSET=0 ECO_CLOCK_REACH_UM=0 SETUP_MARGIN_PS=15 ECO_HOLD_SETUP_MARGIN_PS=15 ECO_PORT_LATE_PS=0 ECO_PORT_GATE_LIFT_PS=45 ECO_PORT_GATE_LIFTS=3 TILE_CLOCK_OFFSET_PS=304 ECO_CLOCK_PIN_SLEW_PS=0 ECO_DATA_SLEW_PS=300 HOLD_MARGIN_PS=25
 export ECO_DATA_REACH_UM = 40
 export ECO_DATA_STEP_UM = 100
 export ECO_DATA_GROUP_UM = 30
