@@ -45,8 +45,8 @@ check-views:
 	exit $$status
 
 # Each bad input must fail: a missing LEF, the fast corner's Liberty timed
-# as the slow one, and a LEF without the supply shapes of the first layer
-# in VIEW_SUPPLY.
+# as the slow one, the timing model without its early arcs, and a LEF
+# without the supply shapes of the first layer in VIEW_SUPPLY.
 VIEW_NEGATIVE := $(VIEW_DIR)/negative
 VIEW_NEGATIVE_LAYER = $(lastword $(subst :, ,$(firstword $(VIEW_SUPPLY))))
 check-views-negative:
@@ -69,5 +69,6 @@ check-views-negative:
 	}; \
 	expect lef_missing "none.lef cannot be read: FAIL$$" VIEW_LEF=$(VIEW_NEGATIVE)/none.lef; \
 	expect wrong_corner "FAIL: slack through the view differs by .* in setup of outputs" VIEW_LIB=$(VIEW_NEGATIVE)/wrong_corner/$(DESIGN)_ss.lib; \
+	expect late_only "FAIL: slack through the view differs by .* in hold of outputs" VIEW_LIB=$(B)/$(DESIGN)_ss.lib; \
 	expect no_supply "FAIL: VDD has no pin shape on $(VIEW_NEGATIVE_LAYER)" VIEW_LEF=$(VIEW_NEGATIVE)/no_supply.lef; \
 	exit $$failed
