@@ -415,8 +415,9 @@ include flow/checks/scan_shift.mk
 include flow/checks/power.mk
 include flow/checks/views.mk
 
-# The checks of the routed level read the tile's hand-off views.
-ROUTED_CHECKS := check-cells check-layout check-clock check-clock-negative check-views check-views-negative
+# The checks of the routed level, and sessions of its own, read the tile's
+# hand-off views.
+ROUTED_CHECKS := check-cells check-layout check-clock check-clock-negative check-views check-views-negative run-tcl
 $(ROUTED_CHECKS): private export LIBS_SS = $(VIEW_LIBS_SS)
 $(ROUTED_CHECKS): private export LIBS_FF = $(VIEW_LIBS_FF)
 $(ROUTED_CHECKS): private export LIBS_TT = $(VIEW_LIBS_TT)
