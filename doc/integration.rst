@@ -64,10 +64,11 @@ FF corners. The Liberty views are written from the func constraints without
 input drivers, with `scan_en` left free so that the arcs of shift mode are
 kept. Each input pin carries a transition limit (its loads' 320 ps less the
 slew of the level's own wire) and each output a capacitance limit, so the
-level above repairs and judges the nets that it connects. The
-clock-to-output arcs come from the late path only, so hold at the `res_`
-outputs reads later through the views than on the layouts (see Sign-off
-coverage).
+level above repairs and judges the nets that it connects. Each clocked
+output has a late and an early clock-to-output arc, so that setup and hold
+through the views both follow the layouts. The early arc carries
+`sdf_cond : "early"` to keep it apart from the late one in the reader, and
+an SDF written through the views names that condition.
 
 The abstract LEF is written with every layer that the block uses blocked
 over the whole outline (``-bloat_occupied_layers``), and only the pins and

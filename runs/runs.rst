@@ -364,6 +364,28 @@ the deck. Commits name the tree that the run was made on.
      - 146,974 um2 die
      - 1300e81 (flow 8c878f1)
      - `Eighth pass <attic_ec_eighth_pass.rst>`_
+   * - eighth pass, tile views with early arcs
+     - ec_tile
+     - whole sign-off: ``SIGNOFF PASS ec_tile: 28 passed``
+     - +132.5
+     - 0
+     - +13.8 (FF)
+     - 0
+     - 0 (router); deck passed on sign-off's windows
+     - 6,046.6 um2 die
+     - a1a4c7b
+     - `Sixth round <attic_ec_sixth_round.rst>`_
+   * - eighth pass, top, six ECO rounds
+     - attic_ec
+     - whole sign-off: ``SIGNOFF PASS attic_ec: 30 passed``
+     - +33.7
+     - 0
+     - +20.4 (FF)
+     - 0
+     - 0 (router); deck passed on sign-off's windows
+     - 146,974 um2 die
+     - beb4246 (flow a1a4c7b)
+     - `Sixth round <attic_ec_sixth_round.rst>`_
 
 Build times
 -----------
@@ -371,10 +393,12 @@ Build times
 On the machine of the eighth pass the tile took 29 minutes from its
 floorplan to GDS at 8 threads, and the top 3 minutes to detailed placement,
 5 for the tree stage, 28 for global route, 47 for the detailed route at 12
-threads and 27 to 34 for each ECO round's route at 14, with 33 to 57
+threads and 27 to 37 for each ECO round's route at 14, with 33 to 57
 minutes for a whole round from the extraction to the views; the top's
-whole sign-off run took 31 minutes at 11 jobs, and 38 minutes at 10
-beside the power check, which took 57 minutes with its scan shift run.
+whole sign-off run took 31 minutes at 11 jobs, and 38 to 50 minutes at 10
+beside the power check, which took 57 minutes and more with its scan shift
+run. The tile's whole sign-off run took 28 minutes at 4 jobs beside the
+top's ECO route.
 
 At 8 threads the tile took about 25 minutes from the RTL to GDS. The top
 took about two hours to its detailed route, then about 45 minutes for each

@@ -3,19 +3,19 @@ attic_ec,bench_gsamples_per_s,12.8
 attic_ec,bench_latency_cycles,4
 attic_ec,bench_steady_end_ns,15770
 attic_ec,bench_steady_start_ns,13270
-attic_ec,cell_area_um2,2769.82
+attic_ec,cell_area_um2,2777.53
 attic_ec,core_area_um2,146146
 attic_ec,die_area_um2,146974
 attic_ec,excepted_endpoints,492
 attic_ec,exceptions,5
-attic_ec,hold_slack_ns,0.019348
+attic_ec,hold_slack_ns,0.020356
 attic_ec,max_delays_ns,1.25
 attic_ec,period_ns,1.25
-attic_ec,power_mw,143.836
-attic_ec,setup_slack_ns,0.031174
+attic_ec,power_mw,143.845
+attic_ec,setup_slack_ns,0.033714
 attic_ec,synth_cells,10383
 attic_ec,timed_endpoints,14162
-attic_ec,wire_length_um,420612
+attic_ec,wire_length_um,420752
 ec_tile,bench_gsamples_per_s,0.8
 ec_tile,bench_steady_end_ns,6330
 ec_tile,bench_steady_start_ns,3830

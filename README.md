@@ -14,48 +14,50 @@ and a tail section's numerator takes no update while its state lies from
 -64 to 63, so that a transmit pause no longer drives the tail numerators off
 (*Attic-EC interface*, Adaptation). The eighth pass rebuilt both levels on
 it. Both levels are signed off whole on it: `SIGNOFF PASS ec_tile: 28
-passed` and, after five ECO rounds on the top's routed database,
-`SIGNOFF PASS attic_ec: 30 passed`. Three items of the project's own checks
-stay open in `signoff/pending` (below), so no release run was made.
+passed` and, after six ECO rounds on the top's routed database,
+`SIGNOFF PASS attic_ec: 30 passed`. Every own check of the project passes
+on these layouts, and no item stands pending. No release run was made on
+them.
 What chip integration needs is in
 [Attic-EC integration notes](doc/integration.rst).
 
 ## Targets and results
 
 Figures are at SS with 5% OCV and the locked uncertainty unless a corner is
-named. They are the eighth pass's unless a row names another run. The runs
+named. They are the eighth pass's, with the top after its sixth ECO round,
+unless a row names another run. The runs
 are listed below the table.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| core clock | 800 MHz (1.25 ns) | setup slack +132.5 ps (tile), +31.2 ps (top) | tile sign-off, 98c872f; top sign-off, 1300e81 |
-| hold | no violation at any corner | +13.8 ps at FF (tile), +19.3 ps (top); flat across both levels -16.3 ps at SS on input ports (miss) | tile sign-off, 98c872f; top sign-off, 1300e81; flat timing, 1300e81 |
-| throughput | 12.8 Gsample/s | 12.8 | top sign-off `bench`, 1300e81 |
-| latency | 4 cycles, adc_ to res_ | 4 | top sign-off `bench`, 1300e81 |
+| core clock | 800 MHz (1.25 ns) | setup slack +132.5 ps (tile), +33.7 ps (top) | tile sign-off, a1a4c7b; top sign-off, beb4246 |
+| hold | no violation at any corner | +13.8 ps at FF (tile), +20.4 ps at FF (top); flat across both levels +11.8 ps at FF | tile sign-off, a1a4c7b; top sign-off, beb4246; flat timing, beb4246 |
+| throughput | 12.8 Gsample/s | 12.8 | top sign-off `bench`, beb4246 |
+| latency | 4 cycles, adc_ to res_ | 4 | top sign-off `bench`, beb4246 |
 | echo after a transmit pause | cancelled as before the pause | residual 0.95 to 1.00 counts rms after a pause of 2,607 cycles against 0.93 to 0.98 before (15.0 to 31.5 on the RTL before fb10652) | top bench `echo,pause`, e8304ff (`runs/transmit_pause.rst`) |
-| tile cells | about 24,000 | 25,384 at synthesis with ABC's buffers, TAPS = 16 | tile sign-off `size`, 98c872f |
-| top's own cells | about 12,000 | 10,383 at synthesis | top sign-off `size`, 1300e81 |
-| outline | tile at most 6,050 um2, top at most 147,000 um2 | 6,046.6 um2 (tile), 146,974 um2 (top) | tile sign-off `goals`, 98c872f; top sign-off `goals`, 1300e81 |
+| tile cells | about 24,000 | 25,384 at synthesis with ABC's buffers, TAPS = 16 | tile sign-off `size`, a1a4c7b |
+| top's own cells | about 12,000 | 10,383 at synthesis | top sign-off `size`, beb4246 |
+| outline | tile at most 6,050 um2, top at most 147,000 um2 | 6,046.6 um2 (tile), 146,974 um2 (top) | tile sign-off `goals`, a1a4c7b; top sign-off `goals`, beb4246 |
 | tile utilization | 60% at start | 59.0% at start (outline held at 77.76 um) | floorplan check in CI, 7d498d2 |
-| SLVT | at most 25% of cells | 0.1% (tile, 16 of 25,934), 0.8% (top, 163 of 21,286) | check-targets, 7d498d2 (tile) and 1300e81 (top) |
-| gated flops | at least 90% | 99.4% (tile), 91.9% of the top's own (2,184 of 2,377) | check-targets, 7d498d2 (tile) and 1300e81 (top) |
-| static IR drop | 3% (0.5% tile, 2.5% top) | within the limits at both levels (`ir` passed) | tile sign-off, 98c872f; top sign-off, 1300e81 |
-| port register skew | within 62.5 ps of the mean | 15.9 ps (tile); top within the limit over its 467 port registers (`clocks` passed), 141.4 ps across the tile pins (miss) | tile check-clock; top sign-off `clocks` and check-clock, 1300e81 |
-| clock slew at TT | at most 60 ps | met at both levels (`clocks` passed) | tile and top sign-off, 98c872f and 1300e81 |
+| SLVT | at most 25% of cells | 0.1% (tile, 16 of 25,934), 0.8% (top, 163 of 21,391) | check-targets, beb4246 |
+| gated flops | at least 90% | 99.4% (tile), 91.9% of the top's own (2,184 of 2,377) | check-targets, beb4246 |
+| static IR drop | 3% (0.5% tile, 2.5% top) | within the limits at both levels (`ir` passed) | tile sign-off, a1a4c7b; top sign-off, beb4246 |
+| port register skew | within 62.5 ps of the mean | 15.9 ps (tile); top 50.6 ps over its 467 port registers (`clocks`); 55.5 ps across the tile pins | tile check-clock; top sign-off `clocks` and check-clock, beb4246 |
+| clock slew at TT | at most 60 ps | met at both levels (`clocks` passed) | tile and top sign-off, a1a4c7b and beb4246 |
 | data slew | at most 320 ps | met at both levels (`electrical` passed) | tile and top sign-off |
-| idle power | at most 15% of full load | 6.9% at SS (8.14 of 117.33 mW), 4.9% at TT | power, 1300e81 |
-| partial power | at most 40% of full load | 30.1% at SS (35.31 mW), 28.6% at TT (41.64 mW) | power, 1300e81 |
-| scan shift power | measured | 28.08 mW at SS (23.9% of the workload), 33.23 mW at TT (22.8%); less than the workload at both levels, whose static drop sign-off judges | power, 1300e81 |
-| workload power at TT | reported | 8.65 mW a tile (sign-off `power`), 145.51 mW in all in place (power check) | tile sign-off, 98c872f; power, 1300e81 |
-| hand-off | tile and top GDS, LEF, Liberty at SS and FF, three-mode power | `make handoff` builds both levels' sets into `build/handoff/`, LEF and Liberty committed in `views/` (sign-off `rebuilt` 4 of 4 at both levels); hold at the `res_` outputs reads up to 33.9 ps optimistic at SS through the top's view and 37.6 ps through the tile's (miss) | `make check-views`, 7d498d2 (tile) and 1300e81 (top) |
-| sign-off | `SIGNOFF PASS` at both levels | tile `SIGNOFF PASS ec_tile: 28 passed`; top `SIGNOFF PASS attic_ec: 30 passed` | tile sign-off, 98c872f; top sign-off, 1300e81 |
+| idle power | at most 15% of full load | 6.9% at SS (8.14 of 117.35 mW), 4.9% at TT | power, beb4246 |
+| partial power | at most 40% of full load | 30.1% at SS (35.32 mW), 28.6% at TT (41.64 mW) | power, beb4246 |
+| scan shift power | measured | 28.08 mW at SS (23.9% of the workload), 33.24 mW at TT (22.8%); less than the workload at both levels, whose static drop sign-off judges | power, beb4246 |
+| workload power at TT | reported | 8.65 mW a tile (sign-off `power`), 145.53 mW in all in place (power check) | tile sign-off, a1a4c7b; power, beb4246 |
+| hand-off | tile and top GDS, LEF, Liberty at SS and FF, three-mode power | `make handoff` builds both levels' sets into `build/handoff/`, LEF and Liberty committed in `views/` (sign-off `rebuilt` 4 of 4 at both levels); setup and hold through the views agree with the routed levels within 0.28 ps at SS, TT and FF | `make check-views`, a1a4c7b (tile) and beb4246 (top) |
+| sign-off | `SIGNOFF PASS` at both levels | tile `SIGNOFF PASS ec_tile: 28 passed`; top `SIGNOFF PASS attic_ec: 30 passed` | tile sign-off, a1a4c7b; top sign-off, beb4246 |
 
 | run | command | record |
 |---|---|---|
-| tile sign-off | `signoff run signoff/ec_tile.toml --record` at 98c872f | [Eighth pass](runs/attic_ec_eighth_pass.rst) |
-| top sign-off | `signoff run signoff/attic_ec.toml --record -j 10` on the eighth pass after its fifth ECO round (flow 8c878f1), at 1300e81 | [Eighth pass](runs/attic_ec_eighth_pass.rst) |
-| check-targets, check-views | `make LEVEL=<level> check-targets` and `check-views` on the eighth pass | [Eighth pass](runs/attic_ec_eighth_pass.rst) |
-| power | `make LEVEL=attic_ec power` on the eighth pass after its fifth ECO round, with the scan shift run | [Eighth pass](runs/attic_ec_eighth_pass.rst) |
+| tile sign-off | `signoff run signoff/ec_tile.toml --record -j 4` on the eighth pass's tile with its views of early arcs, at a1a4c7b | [Sixth round](runs/attic_ec_sixth_round.rst) |
+| top sign-off | `signoff run signoff/attic_ec.toml --record -j 10` on the eighth pass after its sixth ECO round (flow a1a4c7b), at beb4246 | [Sixth round](runs/attic_ec_sixth_round.rst) |
+| check-targets, check-views | `make LEVEL=<level> check-targets` and `check-views` on the eighth pass after the sixth round | [Sixth round](runs/attic_ec_sixth_round.rst) |
+| power, scan shift, flat timing | `make LEVEL=attic_ec power` (with the scan shift run), `make scan-shift` and `make flat-timing` on the eighth pass after the sixth round | [Sixth round](runs/attic_ec_sixth_round.rst) |
 | transmit pause | the benches' `pause` and `echo,pause` runs, and `tb/before_mend/run.sh` on the RTL before fb10652 | [Transmit pause](runs/transmit_pause.rst) |
 | convergence | `python3 model/convergence.py` on the models before and after fb10652 | [Adaptation convergence](runs/adaptation_convergence.rst) |
 
@@ -80,30 +82,36 @@ Closed:
 - The tile from RTL to GDS with its hand-off views, signed off whole on
   the eighth pass. Its outline and pins are held where the top's array
   expects them (`CORE_SIDE_UM`, `PINS_FIXED`).
-- The top from RTL to GDS on the eighth pass, signed off whole after five
+- The top from RTL to GDS on the eighth pass, signed off whole after six
   ECO rounds.
+- Port register skew across the tile pins, within the specification's
+  62.5 ps (55.5 ps, `make LEVEL=attic_ec check-clock`, beb4246).
+- Hand-off views with a late and an early clock-to-output arc on each
+  clocked output (`flow/scripts/early_arcs.tcl`), so that setup and hold
+  through them agree with the routed levels (`make check-views`).
 - Power in all four modes on the routed netlists, scan shift included
   (`make LEVEL=attic_ec power`, with its negative target).
 - The hand-off set of both levels (`make handoff`).
 - The four-state reset run (`make reset-x`), the target checks
   (`make check-targets`) and the flat timing check (`make flat-timing`),
-  each with a negative target that is seen to fail.
+  each with a negative target that is seen to fail. Flat timing across
+  both levels passes in func and shift at SS and FF (`make flat-timing`,
+  beb4246).
 
-Open (each stands in `signoff/pending` with its figures):
+Open (no item stands pending in sign-off, since every own check passes on
+the current layouts; no release run was made on them):
 
-- Port register skew across the tile pins (`make check-clock`): 141.4 ps
-  against 62.5, with the tile clock pins within 18.6 ps of each other
-  (388.8 to 407.4 ps; 186.1 ps on the sixth pass). The top's own port
-  registers pass sign-off's port skew.
-- Flat timing across both levels: setup is met in every session, and no pin
-  is over its slew limit. Hold misses by 16.3 ps at SS on 18 input-port
-  endpoints and by 11.5 ps at FF on 121, because the check counts the
-  input budgets from a mean that includes the tiles' registers, where
-  sign-off counts from the top's own (`make flat-timing`, 1300e81).
-- Hold through the hand-off views: the timing views carry only the late
-  clock-to-output, so hold at the `res_` outputs reads later through them
-  than on the layouts, up to 33.9 ps at SS on the top and 37.6 ps on the
-  tile. An early view of each corner is the repair in view.
+- The early arc of each clocked output carries `sdf_cond : "early"`,
+  since OpenSTA keeps only the first of two timing groups that agree in
+  pins, type and conditions. An SDF written through the views names that
+  condition. Readers other than OpenSTA were not tried.
+- Both arcs of a view leave out the port net's own wiring capacitance, as
+  `write_timing_model` does, so setup through the views reads up to
+  0.3 ps optimistic at the `res_` outputs and 0.74 ps at the tile's
+  `sts_data[17]`. `make check-views` compares the `adc_`, `tx_` and `res_`
+  ports only: the tile's `sts_` and `scan_out` ports agreed within 0.91 ps
+  in a session of its own, and the top's `ring_out_` and `scan_out` arcs
+  were compared only with their own late tables.
 - The global-route port skew rounds undo a move before they open the
   incremental global route (`port_skew.tcl`), which left one clock net of
   the eighth pass without a guide or wire. The third ECO round makes such
@@ -184,6 +192,6 @@ own checks (`flow/signoff.sh`). It takes hours, so it runs outside CI.
 | `tests/cases/` | tile vectors generated by the model |
 | `doc/` | specification, interface, integration notes, design review |
 | `flow/` | constraints, settings by level, one script per stage, the project's own checks |
-| `signoff/` | sign-off configurations, the locked limits, the bump sources and the open items |
+| `signoff/` | sign-off configurations, the locked limits and the bump sources |
 | `views/` | both levels' hand-off LEF and Liberty views, generated by `make handoff` and compared with each build by sign-off's `rebuilt` check |
 | `runs/` | run records, the table of runs, sign-off figures and layout pictures |

@@ -14,7 +14,7 @@ each build writes: Liberty within 1% or 0.5 ps, the LEF as text.
 |---|---|---|---|
 | `<level>.gds` | layout; the top's holds the tiles' layouts | the final stage (KLayout, from the final DEF) | no |
 | `<level>.lef` | abstract | `flow/scripts/abstract_lef.tcl` | `views/<level>/` |
-| `<level>_ss.lib`, `_tt.lib`, `_ff.lib` | timing model at each corner | `flow/scripts/timing_model.tcl`, one corner a session | `views/<level>/` |
+| `<level>_ss.lib`, `_tt.lib`, `_ff.lib` | timing model at each corner, with early clock-to-output arcs | `flow/scripts/timing_model.tcl`, then `flow/scripts/early_arcs.tcl`, one corner a session | `views/<level>/` |
 | `<level>.v`, `<level>_pg.v` | netlist without and with supplies | the final stage | no |
 | `<level>.spef` | parasitics | the final stage | no |
 | `<level>_func.sdc`, `<level>_shift.sdc` | constraints of each mode | `flow/scripts/mode_sdc.tcl` | no |
@@ -55,12 +55,18 @@ repairs and judges the nets that it connects: an input a transition limit
 (its loads' 320 ps less the slew of the level's own wire), an output a
 capacitance limit (its driver's less the level's own load).
 
-Clock-to-output arcs carry one table per edge, from the late path. The
-level above therefore reads the late clock-to-output for hold as well,
-which at the residual outputs is later than the routed level's early path
-by up to 40.3 ps at SS and 21.9 ps at FF on the top, and up to 29.6 ps at
-SS and 14.4 ps at FF on the tile. Hold at the level above through these
-views must allow for that (`runs/handoff_views.rst`).
+Each clocked output has two arcs from its clock pin. The first, from
+`write_timing_model`, holds the late clock-to-output. The second holds the
+early one, measured on the routed level at each load of the table (the
+kit's pin capacitance ranges make the early path up to about 30 ps faster
+at SS). A reader takes the later arc for setup and the earlier for hold.
+The second arc carries `sdf_cond : "early"`, because OpenSTA keeps only the
+first of two timing groups that agree in pins, type and conditions. That
+condition has no effect on timing, but an SDF written through these views
+names it. `early_arcs.tcl` also measures the late values again and stops
+where one differs from the model by more than 1 ps. The flow of the top
+builds on the tile's timing models up to its fifth ECO round, and reads
+the hand-off views from its sixth on.
 
 ## Constraints
 
