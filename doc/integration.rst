@@ -11,8 +11,8 @@ core clock `clk` at 800 MHz and the ring clock `ring_clk` at 100 MHz,
 asynchronous to it, and runs both at 200 MHz in scan shift.
 
 The figures in these notes come from the current layout of both levels,
-the eighth pass on RTL fb10652. The top was closed with five ECO rounds on
-its routed database (flow 8c878f1). Both levels are signed off whole: the
+the eighth pass on RTL fb10652. The top was closed with six ECO rounds on
+its routed database (flow a1a4c7b). Both levels are signed off whole: the
 tile ends ``SIGNOFF PASS ec_tile: 28 passed`` and the top ``SIGNOFF PASS
 attic_ec: 30 passed; not applicable: frozen, antenna, faults, record``.
 Each table names the run that made its figures, and the runs are listed
@@ -45,7 +45,8 @@ are built and not committed.
    * - Liberty at SS, TT and FF
      - committed
      - committed
-     - ``flow/scripts/timing_model.tcl``, one corner a session
+     - ``flow/scripts/timing_model.tcl``, then
+       ``flow/scripts/early_arcs.tcl``, one corner a session
    * - netlist with supplies, netlist without
      - built
      - built
@@ -64,10 +65,11 @@ FF corners. The Liberty views are written from the func constraints without
 input drivers, with `scan_en` left free so that the arcs of shift mode are
 kept. Each input pin carries a transition limit (its loads' 320 ps less the
 slew of the level's own wire) and each output a capacitance limit, so the
-level above repairs and judges the nets that it connects. The
-clock-to-output arcs come from the late path only, so hold at the `res_`
-outputs reads later through the views than on the layouts (see Sign-off
-coverage).
+level above repairs and judges the nets that it connects. Each clocked
+output has a late and an early clock-to-output arc, so that setup and hold
+through the views both follow the layouts. The early arc carries
+`sdf_cond : "early"` to keep it apart from the late one in the reader, and
+an SDF written through the views names that condition.
 
 The abstract LEF is written with every layer that the block uses blocked
 over the whole outline (``-bloat_occupied_layers``), and only the pins and
@@ -177,7 +179,7 @@ In each corner's timing session the SDC takes the register whose arrival is
 nearest that mean as the reference pin of every input and output delay
 (``at_mean_arrival`` in ``flow/constraints/attic_ec.sdc``). An input that
 the SDC gives 500 ps therefore arrives up to 500 ps after the clock edge
-reaches that register, which at SS is about 1,208 ps after the edge at the
+reaches that register, which at SS is about 1,205 ps after the edge at the
 `clk` pin. The tiles' registers are not part of the mean.
 
 .. list-table::
@@ -194,18 +196,18 @@ reaches that register, which at SS is about 1,208 ps after the edge at the
      - south, M5
      - 1.25 / 5.0 ns
      - 2,044
-     - 707.6 / 528.3 / 426.0
-     - ``u_pole_engine.partial_q[72]_reg`` /
-       ``u_pole_engine.partial_q[62]_reg`` /
-       ``u_pole_engine.partial_q[122]_reg``
+     - 705.1 / 526.4 / 424.4
+     - ``u_pole_engine.partial_q[108]_reg`` /
+       ``u_pole_engine.partial_q[91]_reg`` /
+       ``u_pole_engine.partial_q[56]_reg``
      - top sign-off, ``clocks``
    * - `ring_clk`
      - west, M4
      - 10.0 / 5.0 ns
      - 333
      - 179.1 / 129.0 / 101.0
-     - ``access_wdata[62]_reg`` / ``ring_out_data[27]_reg`` /
-       ``access_wdata[27]_reg``
+     - ``access_addr[3]_reg`` / ``access_addr[3]_reg`` /
+       ``access_wdata[56]_reg``
      - top sign-off, ``clocks``
 
 Shift mode reads the same arrivals and reference registers, because both
@@ -227,12 +229,12 @@ take each register midway between its early and late arrival.
      - run
    * - top registers on `clk`, latest arrival, earliest to latest register
        (mean)
-     - 671.5 to 862.1 (753.3)
+     - 671.3 to 814.1 (750.6)
      - not measured
      - not measured
      - check-clock
    * - tile clock pins, earliest to latest (mean)
-     - 388.8 to 407.4 (398.7)
+     - 439.8 to 458.4 (449.5)
      - not measured
      - not measured
      - check-clock
@@ -269,56 +271,56 @@ Budgets.
      - 500 ps
      - 500 ps
      - 0 ps
-     - +105.7 ps (``adc_data[129]``)
-     - +25.0 ps (``adc_data[152]``)
+     - +106.5 ps (``adc_data[129]``)
+     - +22.1 ps (``adc_data[95]``)
      - top sign-off, ``slack``
    * - `tx_` inputs
      - `clk`
      - 680 ps
      - 680 ps
      - 0 ps
-     - +31.2 ps (``tx_valid[11]``)
-     - +30.6 ps (``tx_symbol[55]``)
+     - +33.7 ps (``tx_valid[11]``)
+     - +29.4 ps (``tx_symbol[55]``)
      - top sign-off, ``slack``
    * - `res_` outputs
      - `clk`
      - 560 ps
      - 560 ps
      - 0 ps
-     - +157.4 ps (``res_data[49]``)
-     - +34.7 ps (``res_valid[12]``)
+     - +154.9 ps (``res_data[49]``)
+     - +36.0 ps (``res_valid[12]``)
      - top sign-off, ``slack``
    * - `rst_n`
      - `clk`
      - 625 ps
      - 2.5 ns
      - 0 ps
-     - +208.4 ps
-     - +45.0 ps
+     - +211.2 ps
+     - +43.7 ps
      - top sign-off, ``slack``
    * - `ring_in_` inputs, `ring_rst_n`
      - `ring_clk`
      - 5 ns
      - 2.5 ns
      - 0 ps
-     - +4,409.3 ps (``ring_rst_n``)
-     - +28.5 ps (``ring_in_data[0]``)
+     - +4,409.1 ps (``ring_rst_n``)
+     - +28.7 ps (``ring_in_data[0]``)
      - top sign-off, ``slack``
    * - `ring_out_` outputs
      - `ring_clk`
      - 5 ns
      - 2.5 ns
      - 0 ps
-     - +4,800.4 ps (``ring_out_data[17]``)
-     - +52.5 ps (``ring_out_data[20]``)
+     - +4,800.6 ps (``ring_out_data[17]``)
+     - +52.4 ps (``ring_out_data[20]``)
      - top sign-off, ``slack``
    * - `scan_in`, `scan_out`
      - `clk`, chain 9 on `ring_clk`
      - 500 ps
      - 2 ns
      - 0 ps
-     - +250.7 ps (``scan_out[1]``)
-     - +34.1 ps (``scan_out[8]``)
+     - +197.7 ps (``scan_out[1]``)
+     - +32.1 ps (``scan_in[8]``)
      - top sign-off, ``slack``
 
 Slack is in func mode. Each figure is the worst endpoint whose worst path
@@ -327,13 +329,14 @@ internal path at the same endpoint is not counted. `scan_en` is held at 0 in fun
 at 1 in shift by case analysis, so it is not timed, and it must be static
 within a mode.
 
-The budgets hold only against the top's own mean. Flat timing of both
-levels counts them from the mean over all 28,268 `clk` registers, the
-tiles' included, which is 76.4 ps (SS) and 38.3 ps (FF) earlier. Against
-that reference, hold misses by 16.3 ps at SS on 18 input-port endpoints
-(``adc_data[132]`` to ``pair_tile[13].tile_adc_data[2]_reg/D``) and by
-11.5 ps at FF on 121 (``adc_data[152]`` to
-``pair_tile[15].tile_adc_data[2]_reg/D``), in flat timing's func sessions.
+Flat timing of both levels counts the budgets from the mean over all
+28,268 `clk` registers, the tiles' included, which is 29.7 ps earlier than
+the top's own mean at SS (675.4 ps) and 11.0 ps earlier at FF (413.4 ps).
+Every port path meets setup and hold against that reference as well. The
+worst hold is +26.1 ps at SS (``adc_data[132]`` to
+``pair_tile[13].tile_adc_data[2]_reg/D``) and +11.8 ps at FF
+(``adc_data[95]`` to ``pair_tile[9].tile_adc_data[5]_reg/D``), in func and
+shift alike.
 
 Inside the block each tile port gets half the period, 625 ps, on either side
 of the tile pin, counted from the tile's own mean arrival, with the same
@@ -471,21 +474,21 @@ chain).
    * - workload
      - SS
      - 111.46
-     - 5.87
-     - 117.33
+     - 5.89
+     - 117.34
      - 100%
      - power check
    * - partial
      - SS
      - 31.23
      - 4.09
-     - 35.31
+     - 35.32
      - 30.1%
      - power check
    * - idle
      - SS
      - 4.58
-     - 3.56
+     - 3.57
      - 8.14
      - 6.9%
      - power check
@@ -499,8 +502,8 @@ chain).
    * - workload
      - TT
      - 138.53
-     - 6.99
-     - 145.51
+     - 7.00
+     - 145.53
      - 100%
      - power check
    * - partial
@@ -521,7 +524,7 @@ chain).
      - TT
      - 30.13
      - 3.11
-     - 33.23
+     - 33.24
      - 22.8%
      - power check
 
@@ -532,8 +535,8 @@ at its own run's 8.65 mW rather than in place.
 
 Sign-off judges static IR drop at the workload's power. Scan shift draws
 less than the workload at both levels, so its static drop is not judged on
-its own. The whole block draws 33.23 mW in shift against 145.51 mW in the
-workload at TT (22.8%), and 28.08 mW against 117.33 mW at SS (23.9%). The
+its own. The whole block draws 33.24 mW in shift against 145.53 mW in the
+workload at TT (22.8%), and 28.08 mW against 117.34 mW at SS (23.9%). The
 busiest tile draws 1.92 mW in shift against the busiest tile's 8.76 mW in
 the workload at TT (21.9%), and 1.62 mW against 7.05 mW at SS (22.9%).
 
@@ -542,11 +545,11 @@ Sign-off coverage
 
 Both levels end ``SIGNOFF PASS`` in their whole runs on the current layout
 (``SIGNOFF PASS ec_tile: 28 passed``, ``SIGNOFF PASS attic_ec: 30
-passed``). Three of the project's own checks fail on it: port register skew
-across the tile pins, flat timing at the input ports and hold through the
-views. These stand in ``signoff/pending``. Neither the release bars
-(``signoff run signoff/<level>.toml --release``) nor the one-command rebuild
-(``make signoff`` in a clean clone) has been run on this layout.
+passed``). The project's own checks below pass on it as well: port
+register skew across the tile pins, flat timing and the views against the
+routed levels. Neither the release bars (``signoff run
+signoff/<level>.toml --release``) nor the one-command rebuild (``make
+signoff`` in a clean clone) has been run on this layout.
 
 .. list-table::
    :header-rows: 1
@@ -564,11 +567,11 @@ views. These stand in ``signoff/pending``. Neither the release bars
      - the deck on 304 of the top's 1,517 windows and 36 of the tile's 64,
        the windows that sign-off draws without ``--seed``
      - The other windows. Markers in rules that stock blocks also break
-       (164,383 in 19 rules at the top, 14,856 in 12 in the tile) are not
+       (164,406 in 19 rules at the top, 14,856 in 12 in the tile) are not
        judged.
    * - LVS
      - the GDS's metal and vias traced to the cells' pins, opens and shorts
-       (22,014 nets at the top, 26,030 in the tile)
+       (22,119 nets at the top, 26,030 in the tile)
      - Device extraction, since the kit has no LVS deck. At the top the
        tiles are traced to their pins only.
    * - antenna
@@ -593,26 +596,23 @@ views. These stand in ``signoff/pending``. Neither the release bars
      - the LEF and Liberty of both levels against their builds
        (``rebuilt``, 4 of 4 at each level). Check-views (own check) reads
        pins, supply pins, obstructions and port slack through the views
-       against the routed levels at SS, TT and FF. They agree within
-       0.25 ps, except hold at the `res_` outputs.
-     - Hold at the `res_` outputs, which reads later through the views
-       than on the layouts, by up to 33.9 ps at SS, 23.1 ps at TT and
-       17.6 ps at FF on the top (``res_data[101]``, ``res_data[49]`` at FF)
-       and 37.6, 24.1 and 17.1 ps on the tile (``res_data[11]``). Check-views
-       fails on it.
+       against the routed levels at SS, TT and FF. Setup and hold at every
+       `adc_`, `tx_` and `res_` port agree within 0.28 ps at every corner
+       (0.21 ps on the top, 0.28 ps on the tile at ``res_data[8]``, FF).
+     - Port slack at the other ports. Uncertainty, derating and input
+       drivers, which the views leave to the level above, are left out on
+       both sides of the comparison.
    * - flat timing (own check)
      - setup, hold and slew over both levels flat, in func and shift at SS
-       and FF. Setup passes (+77.7 ps in func at SS), no pin is over its
-       slew limit, and no path inside the tiles, between tiles or between
-       the levels misses.
-     - It fails on hold at the input ports in both modes, 18 endpoints at SS
-       and 121 at FF, because it counts the input budgets from the mean
-       over the top's and the tiles' registers (above).
+       and FF. Every session passes, with setup at +64.1 ps (func, SS) and
+       hold at +11.8 ps (FF) at worst, and no pin is over its slew limit.
+     - The TT corner.
    * - port register skew across the tile pins (own check)
-     - the top's and the tiles' port registers together, at SS
-     - It fails at 141.4 ps from the mean of 720.6 ps (684.6 to 862.1 ps
-       over 3,428 registers) against 62.5 ps. Each level alone passes in
-       sign-off (tile 29.6 ps, top 52.0 ps, at SS).
+     - the top's and the tiles' port registers together, at SS. It passes
+       at 55.5 ps from the mean of 753.9 ps (698.4 to 805.5 ps over 3,428
+       registers) against 62.5 ps. Each level alone passes in sign-off at
+       SS, TT and FF (tile 29.6 ps, top 50.6 ps, at SS).
+     - TT and FF across the tile pins.
 
 Runs
 ----
@@ -624,30 +624,30 @@ Runs
      - command
      - commit
    * - tile sign-off
-     - ``signoff run signoff/ec_tile.toml --record``
-     - 98c872f
+     - ``signoff run signoff/ec_tile.toml --record -j 4``
+     - a1a4c7b, on the tile's layout of 98c872f
    * - top layout, eighth pass
-     - ``make LEVEL=attic_ec final``, with five ECO rounds on the routed
-       database (``ECO_ROUNDS = 5``)
-     - RTL fb10652, flow 8c878f1
+     - ``make LEVEL=attic_ec final``, with six ECO rounds on the routed
+       database (``ECO_ROUNDS = 6``)
+     - RTL fb10652, flow a1a4c7b
    * - top sign-off
      - ``signoff run signoff/attic_ec.toml --record -j 10``
-     - 1300e81
+     - beb4246
    * - check-clock, check-layout
      - ``make LEVEL=attic_ec check-targets``
-     - the current layout, at 1300e81
+     - the current layout, at beb4246
    * - power check
      - ``make LEVEL=attic_ec power``
-     - the current layout, at 1300e81
+     - the current layout, at beb4246
    * - scan shift
-     - ``make scan-shift-top``
-     - the current layout, at 1300e81
+     - ``make scan-shift``
+     - the current layout, at beb4246
    * - flat timing
      - ``make LEVEL=attic_ec flat-timing``
-     - the current layout, at 1300e81
+     - the current layout, at beb4246
    * - check-views
      - ``make LEVEL=<level> check-views``
-     - the current top at 1300e81, the current tile at 7d498d2
+     - the current top at beb4246, the current tile at a1a4c7b
    * - four-state reset run
      - ``make reset-x`` in ``make ci``
      - RTL fb10652, at 7d498d2

@@ -361,15 +361,16 @@ balances them against the registers.
 A tile's port registers arrive 295.8 to 320.1 ps after its clock pin at SS
 (304.1 ps on average, ``make LEVEL=ec_tile check-clock`` on the eighth
 pass), so the trunk runs about that much ahead of the top's registers. The
-offset of 340 ps was set on an earlier tile, whose port registers averaged
-347.9 ps, and was kept, since the top's port skew steps and ECO rounds
-bring its port registers within sign-off's limit with it. The flow measures the tile pins' mean arrival and the top
-registers' mean on the placement estimate, and puts delay buffers at the
-port ahead of whichever side is early until their difference is within
-13 ps of 340 ps. It does so once the trunk stands and again after the port
-registers have moved. The registers at the top's ports and on either side
-of the tile pins are then brought toward the top's mean by moving them to
-nearby clock nets, as sign-off's port budgets count from that mean.
+flow measures the tile pins' mean arrival and the top registers' mean, and
+puts delay buffers at the port ahead of whichever side is early until their
+difference is within 13 ps of the offset. The tree stage does so on the
+placement estimate with an offset of 340 ps, the figure of an earlier tile
+whose port registers averaged 347.9 ps, once the trunk stands and again
+after the port registers have moved. The registers at the top's ports and
+on either side of the tile pins are then brought toward the top's mean by
+moving them to nearby clock nets, as sign-off's port budgets count from
+that mean. The sixth ECO round sets the offset again on the extracted
+wires, at 304 ps, the current tile's figure.
 
 The ring clock has its own small tree in the west strip.
 
