@@ -364,12 +364,13 @@ pass), so the trunk runs about that much ahead of the top's registers. The
 flow measures the tile pins' mean arrival and the top registers' mean, and
 puts delay buffers at the port ahead of whichever side is early until their
 difference is within 13 ps of the offset. The tree stage does so on the
-placement estimate, once the trunk stands and again after the port
-registers have moved, at 340 ps, the insertion of an earlier tile. The
-sixth ECO round does so again on the extracted wires at 304 ps, the current
-tile's. The registers at the top's ports and on either side
-of the tile pins are then brought toward the top's mean by moving them to
-nearby clock nets, as sign-off's port budgets count from that mean.
+placement estimate with an offset of 340 ps, the figure of an earlier tile
+whose port registers averaged 347.9 ps, once the trunk stands and again
+after the port registers have moved. The registers at the top's ports and
+on either side of the tile pins are then brought toward the top's mean by
+moving them to nearby clock nets, as sign-off's port budgets count from
+that mean. The sixth ECO round sets the offset again on the extracted
+wires, at 304 ps, the current tile's figure.
 
 The ring clock has its own small tree in the west strip.
 
