@@ -233,6 +233,9 @@ Left out
   ``write_timing_model`` does, so setup through the views reads up to
   0.3 ps optimistic at the ``res_`` outputs and 0.74 ps at ``sts_data[17]``.
 - The early arc's ``sdf_cond`` was read by OpenSTA only.
+- ``eco_clock_lift.tcl`` repeats the legalisation and wire steps of
+  ``eco_clock.tcl``, since the fourth and fifth rounds' records hold that
+  script's checksum and a shared file would run them again.
 - No release run (``--release``) and no one-command rebuild were made on
   these layouts. The DRC deck ran on the windows that sign-off draws
   without ``--seed``.
