@@ -547,9 +547,10 @@ Both levels end ``SIGNOFF PASS`` in their whole runs on the current layout
 (``SIGNOFF PASS ec_tile: 28 passed``, ``SIGNOFF PASS attic_ec: 30
 passed``). The project's own checks below pass on it as well: port
 register skew across the tile pins, flat timing and the views against the
-routed levels. Neither the release bars (``signoff run
-signoff/<level>.toml --release``) nor the one-command rebuild (``make
-signoff`` in a clean clone) has been run on this layout.
+routed levels. Both levels pass sign-off's release bars (``signoff run
+signoff/<level>.toml --release``: ``SIGNOFF PASS ec_tile: 29 passed``,
+``SIGNOFF PASS attic_ec: 31 passed``). The one-command rebuild (``make
+signoff`` in a clean clone) has not been run on this layout.
 
 .. list-table::
    :header-rows: 1

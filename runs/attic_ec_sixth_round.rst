@@ -178,6 +178,28 @@ passed in all three reset orders.
 With every own check passing, the three rows of ``signoff/pending``
 (port skew, views and flat timing) were taken out, and the file with them.
 
+Release bars
+------------
+
+With nothing pending, both levels were run with sign-off's release bars
+at b2141d9, side by side and beside CI. The tile's run took 13 minutes at
+4 jobs, the top's 46 minutes at 10::
+
+   PASS  drc          3 of 3 items passed, 773 s
+   PASS  mutants      2 of 2 items passed, 804 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS ec_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+
+   PASS  slack        30 of 30 items passed, 713 s
+   PASS  mutants      2 of 2 items passed, 2289 s
+   PASS  drc          3 of 3 items passed, 2784 s
+           note: the deck ran on 304 of the die's 1517 windows; --seed draws others
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS attic_ec: 31 passed; not applicable: frozen, antenna, faults
+
+Their figures equal the whole runs' above.
+
 Before and after
 ----------------
 
@@ -236,6 +258,5 @@ Left out
 - ``eco_clock_lift.tcl`` repeats the legalisation and wire steps of
   ``eco_clock.tcl``, since the fourth and fifth rounds' records hold that
   script's checksum and a shared file would run them again.
-- No release run (``--release``) and no one-command rebuild were made on
-  these layouts. The DRC deck ran on the windows that sign-off draws
-  without ``--seed``.
+- No one-command rebuild was made on these layouts. The DRC deck ran on
+  the windows that sign-off draws without ``--seed``.

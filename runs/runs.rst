@@ -386,6 +386,17 @@ the deck. Commits name the tree that the run was made on.
      - 146,974 um2 die
      - beb4246 (flow a1a4c7b)
      - `Sixth round <attic_ec_sixth_round.rst>`_
+   * - eighth pass, release bars
+     - ec_tile and attic_ec
+     - ``--release``: ``SIGNOFF PASS ec_tile: 29 passed``, ``SIGNOFF PASS attic_ec: 31 passed``
+     - +132.5 (tile), +33.7 (top)
+     - 0
+     - +13.8, +20.4 (FF)
+     - 0
+     - deck passed on sign-off's windows
+     - as above
+     - b2141d9
+     - `Sixth round <attic_ec_sixth_round.rst>`_
 
 Build times
 -----------

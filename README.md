@@ -16,8 +16,9 @@ and a tail section's numerator takes no update while its state lies from
 it. Both levels are signed off whole on it: `SIGNOFF PASS ec_tile: 28
 passed` and, after six ECO rounds on the top's routed database,
 `SIGNOFF PASS attic_ec: 30 passed`. Every own check of the project passes
-on these layouts, and no item stands pending. No release run was made on
-them.
+on these layouts, no item stands pending, and both pass sign-off's release
+bars (`SIGNOFF PASS ec_tile: 29 passed`, `SIGNOFF PASS attic_ec: 31
+passed` with `--release`).
 What chip integration needs is in
 [Attic-EC integration notes](doc/integration.rst).
 
@@ -50,7 +51,7 @@ are listed below the table.
 | scan shift power | measured | 28.08 mW at SS (23.9% of the workload), 33.24 mW at TT (22.8%); less than the workload at both levels, whose static drop sign-off judges | power, beb4246 |
 | workload power at TT | reported | 8.65 mW a tile (sign-off `power`), 145.53 mW in all in place (power check) | tile sign-off, a1a4c7b; power, beb4246 |
 | hand-off | tile and top GDS, LEF, Liberty at SS and FF, three-mode power | `make handoff` builds both levels' sets into `build/handoff/`, LEF and Liberty committed in `views/` (sign-off `rebuilt` 4 of 4 at both levels); setup and hold through the views agree with the routed levels within 0.28 ps at SS, TT and FF | `make check-views`, a1a4c7b (tile) and beb4246 (top) |
-| sign-off | `SIGNOFF PASS` at both levels | tile `SIGNOFF PASS ec_tile: 28 passed`; top `SIGNOFF PASS attic_ec: 30 passed` | tile sign-off, a1a4c7b; top sign-off, beb4246 |
+| sign-off | `SIGNOFF PASS` at both levels | tile `SIGNOFF PASS ec_tile: 28 passed`; top `SIGNOFF PASS attic_ec: 30 passed`; release bars `SIGNOFF PASS ec_tile: 29 passed` and `SIGNOFF PASS attic_ec: 31 passed` | tile sign-off, a1a4c7b; top sign-off, beb4246; release runs, b2141d9 |
 
 | run | command | record |
 |---|---|---|
@@ -58,6 +59,7 @@ are listed below the table.
 | top sign-off | `signoff run signoff/attic_ec.toml --record -j 10` on the eighth pass after its sixth ECO round (flow a1a4c7b), at beb4246 | [Sixth round](runs/attic_ec_sixth_round.rst) |
 | check-targets, check-views | `make LEVEL=<level> check-targets` and `check-views` on the eighth pass after the sixth round | [Sixth round](runs/attic_ec_sixth_round.rst) |
 | power, scan shift, flat timing | `make LEVEL=attic_ec power` (with the scan shift run), `make scan-shift` and `make flat-timing` on the eighth pass after the sixth round | [Sixth round](runs/attic_ec_sixth_round.rst) |
+| release runs | `signoff run signoff/<level>.toml --release` on both levels, at b2141d9 | [Sixth round](runs/attic_ec_sixth_round.rst) |
 | transmit pause | the benches' `pause` and `echo,pause` runs, and `tb/before_mend/run.sh` on the RTL before fb10652 | [Transmit pause](runs/transmit_pause.rst) |
 | convergence | `python3 model/convergence.py` on the models before and after fb10652 | [Adaptation convergence](runs/adaptation_convergence.rst) |
 
@@ -99,7 +101,10 @@ Closed:
   beb4246).
 
 Open (no item stands pending in sign-off, since every own check passes on
-the current layouts; no release run was made on them):
+the current layouts):
+
+- The one-command rebuild (`make signoff` from a clean clone) was not
+  repeated on these layouts.
 
 - The early arc of each clocked output carries `sdf_cond : "early"`,
   since OpenSTA keeps only the first of two timing groups that agree in
@@ -137,8 +142,9 @@ lane ends. On a clean clone it took 931 s at 44ee9dd and 1,020 s at
 0eb4dd2, and 1,359 s at fdaa646 and 1,287 s at b39e7c8 while a 12- or
 14-thread detailed route shared the machine, against 1,594 s with the same
 steps in sequence. At 7d498d2 it passed in 2,584 s at the lowest priority
-beside a 14-thread ECO route and a whole sign-off run, and at 8805d85 in
-938 s on an otherwise idle machine. The top's
+beside a 14-thread ECO route and a whole sign-off run, at 8805d85 in
+938 s on an otherwise idle machine, and at b2141d9 in 2,014 s beside both
+levels' release runs. The top's
 mutants set that time (`runs/content_rebuild.rst`).
 
 | lane | steps |
